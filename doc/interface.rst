@@ -213,7 +213,8 @@ request's node and address. A write to a read-only or unused address is
 ignored, and a read of an unused address returns 0, both with status 0.
 
 The time from the last beat of a request to the first beat of its response is
-not fixed; it is at most 40 ``clk_ring`` cycles.
+not fixed; it is at most 64 ``clk_ring`` cycles. A packet of a response type
+sent to node 0 to 5 comes back unchanged, with no access made.
 
 Core-domain registers and resets
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -223,7 +224,11 @@ reset, a request to one of them is answered by the ring logic with status 1:
 a write is dropped and a read returns 0. This also holds for a request that
 was in progress when the core reset started; such a write was either made in
 full or not at all. After a core reset the first access is made normally once
-the core side has left reset.
+the core side has left reset; for up to three ``clk_ring`` cycles after the
+core reset ends, an access may still be answered with status 1. Requests to
+unused addresses are answered by the ring logic itself with status 0, also
+during a core reset, while a write to a read-only core-domain register during
+a core reset is answered with status 1.
 
 Partition registers (node 0 to 5)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

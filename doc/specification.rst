@@ -308,6 +308,12 @@ paths, their metrics, the slot counter and the tag):
        copy of the survivors' node LLRs and partial sums, and the partial-sum
        update
  
+The take pulse has a period of 64 cycles, a multiple of four, so it always
+meets the same lane. The core therefore loads its input into a hold register
+at the take pulse (the codeword "loading" in the core), and the lane picks it
+up at its next S stage of step 63. ``in_take`` is high in the cycles where the
+count since reset, modulo 64, is 62.
+
 So every codeword passes one stage per cycle and completes one step every
 four cycles, and the survivor selection (rank and select) is one cycle. A
 codeword uses 58 of 64 steps. The four codewords are 16 steps apart, so one
@@ -343,9 +349,15 @@ frame B's pass ``h``, frame A's pass ``h + 1``, and so on. A pass of a frame
 starts only when every group of that frame's previous pass has been written;
 with two frames decoding this never waits, with one it waits for the core
 latency at every boundary. A received frame starts decoding at the next pass
-boundary when fewer than two frames decode. A frame whose pass 7 is written
-goes to drain, and a drained slot is freed, which sends one pulse on
-``frame_in_credit``.
+boundary when fewer than two frames decode and the frame already decoding
+has started at least four passes. Without that second condition two frames
+that start together also finish one pass apart, and the partition's output
+comes in pairs followed by a gap of 30,720 cycles. With it, two frames that
+alternate pass by pass finish 7 and 9 passes apart in turn (14,336 and 18,432
+cycles), so the partition's frame period of 16,384 cycles holds as a mean
+over two frames, and the top's output collector absorbs the difference. A
+frame whose pass 7 is written goes to drain, and a drained slot is freed,
+which sends one pulse on ``frame_in_credit``.
 
 Ring node
 ^^^^^^^^^
