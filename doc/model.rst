@@ -57,8 +57,10 @@ so values between -0.1 and 0 arrive as -0. The input of ``frames.hex`` holds
 
 With a scale of 5 a noiseless symbol is 5 and the range saturates at an
 amplitude of 1.4. The scale was chosen from the runs below (``ber.py`` with
-``--scale``, 200 frames a point, reset weights), because it decodes better than
-a finer scale:
+``--scale``, 200 frames a point, reset weights). A finer scale decodes clearly
+worse. A scale of 6 decodes a little better still, but at 3.0 dB it saturates
+about 44% of the symbols against 30% for 5, and we kept 5 so that the input
+uses more of its range.
 
 .. list-table::
    :header-rows: 1
@@ -67,17 +69,17 @@ a finer scale:
      - frame errors at 3.00 dB
      - frame errors at 3.25 dB
    * - 3
-     - SCALE3_300
-     - SCALE3_325
+     - 134
+     - 36
    * - 4
-     - SCALE4_300
-     - SCALE4_325
+     - 72
+     - 10
    * - 5
      - 49
      - 5
    * - 6
-     - SCALE6_300
-     - SCALE6_325
+     - 40
+     - 3
 
 Regenerating the vectors
 ------------------------
@@ -270,8 +272,8 @@ Behaviour worth knowing
 
 - A core LLR saturates at 31, and so does the penalty of a single bit. For a
   noiseless codeword with ``|R'|`` of 8 or more, every competing candidate
-  costs 31, and the list keeps codewords at distance 32 and 64 rather than the
-  nearest ones at distance 4. No bit is then uncontested, and every bit gets
+  costs 31, and in the codewords we tried the list kept codewords at distance
+  32 and 64 rather than the nearest ones at distance 4. No bit is then uncontested, and every bit gets
   ``W = (31 - |R'|) d`` before clamping.
 - A noiseless codeword with ``|R'|`` of 7 or less keeps three competitors at
   distance 4. The 52 bits that all paths agree on get ``W = beta d``, and the
