@@ -182,3 +182,62 @@ Architecture changes after the review
        against the budget.
      - core unit bench at full rate; bench run ``workload``
        (``frame_interval_cycles``); ``runs/synthesis.rst``
+
+The changed plan was reviewed again in the same way, by a reading that had no
+part in it and took only the requirements and the plan. It found five cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - C1
+     - With ``CORES = 3`` the combiner holds one group of four codewords, so
+       at every second take pulse only one codeword is handed out and the
+       partition stays at 16,384 cycles a frame instead of 10,923.
+     - medium
+     - No fix now: the block is built with ``CORES = 2``, which meets the
+       throughput. ``CORES = 3`` would need a second group buffer in the
+       combiner and the writer; it is listed as a limitation of the
+       parameter.
+     - partition unit bench throughput case (``CORES = 2``)
+   * - C2
+     - The reset pipeline is six registers deep, so the ports go on
+       transferring for five cycles after a reset port falls, against a
+       table that said no transfer is taken while reset is asserted; a
+       pulse shorter than a clock period may be missed.
+     - medium
+     - The interface now states the entry into reset at the sixth edge, that
+       transfers in between belong to the dropped traffic, and a minimum
+       reset pulse of three cycles.
+     - bench runs ``core_reset`` and ``first_cycle``
+   * - C3
+     - A write made by the core side just before a core reset could be made
+       again after it while the response said status 1.
+     - medium
+     - Already handled: after its reset the core side takes no request
+       until it has seen the request low. The interface now says so.
+     - unit bench ``ring_tb`` sweep of core resets around the acknowledge
+       (no write made twice in 147 cases)
+   * - C4
+     - The six partitions are one netlist, so nothing tells a partition its
+       node number, and counting ring positions sends node 3 to P5.
+     - medium
+     - Already handled in the hub, which maps node numbers to ring
+       positions; the interface now states the mapping.
+     - unit bench ``ring_tb`` (full ring of six nodes, every node
+       addressed); bench run ``ring_access``
+   * - C5
+     - The moment at which a frame takes its weights cannot be seen at the
+       ports, so a weight write during traffic had no checkable outcome.
+     - low
+     - The interface now states that a write applies to every frame opened
+       after its response, and that the order is free for frames opened
+       before.
+     - bench run ``ring_access`` (alternate weights written with no frame
+       in flight)
+

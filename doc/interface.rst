@@ -206,6 +206,12 @@ dropped and counted in ``RING_OVERRUNS``.
      - address
      - register address
 
+The hub turns the node number of a partition into its position along the
+ring (P0 0, P1 1, P2 2, P5 3, P4 4, P3 5). Each partition node counts a
+request's position down by one as it passes it on, and takes the request
+whose position has reached zero, so the six identical partitions need no
+number of their own.
+
 The data word of a write request is the value to write; the response returns
 it unchanged. The data word of a read request is ignored; the response carries
 the register value, or 0 when the status bit is set. A response keeps the
@@ -222,8 +228,10 @@ Core-domain registers and resets
 Weights and counters live in the ``clk_core`` domain. While that domain is in
 reset, a request to one of them is answered by the ring logic with status 1:
 a write is dropped and a read returns 0. This also holds for a request that
-was in progress when the core reset started; such a write was either made in
-full or not at all. After a core reset the first access is made normally once
+was in progress when the core reset started. After its reset the core side
+takes no request until it has seen the request low, so a write made just
+before the reset is not made again after it; the register then holds its
+reset value and the response has status 1. After a core reset the first access is made normally once
 the core side has left reset; for up to three ``clk_ring`` cycles after the
 core reset ends, an access may still be answered with status 1. Requests to
 unused addresses are answered by the ring logic itself with status 0, also
@@ -273,9 +281,12 @@ Partition registers (node 0 to 5)
      - 0
      - two bits a slot: 0 free, 1 receive, 2 decode, 3 drain
 
-Unnamed bits read 0. A weight written while frames decode applies to frames
-whose half-iteration 0 starts after the write; a frame keeps the set it
-started with.
+Unnamed bits read 0. A weight write applies to every frame opened after its
+response has left ``ring_out``. A frame opened before that may decode with
+the old or the new value (the order is free), but it uses one set for all
+eight half-iterations, the set that was in the registers when its
+half-iteration 0 started. To give a known set of frames new weights, write
+them while no frame is in flight.
 
 Hub registers (node 6 or 7)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -317,9 +328,13 @@ Hub registers (node 6 or 7)
 Resets
 ------
 
-Both resets are asynchronous at the ports and are synchronized inside.
-Every flop of a domain leaves reset in the same cycle: the sixth rising edge
-of the domain's clock at which the synchronizer's first stage holds 1.
+Both resets are asynchronous at the ports and are synchronized inside, and
+each must be held low for at least three cycles of its domain's clock. Every
+flop of a domain enters reset at the sixth rising edge of the domain's clock
+at which the synchronizer's first stage holds 0, and leaves it at the sixth
+edge at which that stage holds 1. Transfers in the five cycles between the
+assertion of a reset port and the entry into reset still take place and
+belong to the traffic that the reset drops.
 
 .. list-table::
    :header-rows: 1
