@@ -58,7 +58,7 @@ Plan review
      - medium
      - The distributor owns framing: drop to start-of-frame, pad an
        early-closed frame with zero tiles, count framing errors.
-     - bench runs ``core_reset`` and ``framing``
+     - bench runs ``resets`` and ``framing``
    * - R6
      - A synchronous reset did not reach flops behind a closed clock gate
        after scan shift or power-up.
@@ -214,7 +214,7 @@ part in it and took only the requirements and the plan. It found five cases.
      - The interface now states the entry into reset at the sixth edge, that
        transfers in between belong to the dropped traffic, and a minimum
        reset pulse of three cycles.
-     - bench runs ``core_reset`` and ``first_cycle``
+     - bench runs ``resets`` and ``first_cycle``
    * - C3
      - A write made by the core side just before a core reset could be made
        again after it while the response said status 1.
@@ -230,7 +230,7 @@ part in it and took only the requirements and the plan. It found five cases.
      - Already handled in the hub, which maps node numbers to ring
        positions; the interface now states the mapping.
      - unit bench ``ring_tb`` (full ring of six nodes, every node
-       addressed); bench run ``ring_access``
+       addressed); bench run ``ring_regs``
    * - C5
      - The moment at which a frame takes its weights cannot be seen at the
        ports, so a weight write during traffic had no checkable outcome.
@@ -238,6 +238,6 @@ part in it and took only the requirements and the plan. It found five cases.
      - The interface now states that a write applies to every frame opened
        after its response, and that the order is free for frames opened
        before.
-     - bench run ``ring_access`` (alternate weights written with no frame
+     - bench run ``ring_regs`` (alternate weights written with no frame
        in flight)
 
