@@ -1,5 +1,5 @@
-Floorplan and power grid
-========================
+Floorplan, clock trees and routing
+==================================
 
 The floorplan follows the data flow of a partition. Frames arrive from the
 spine as tile beats and are written into the channel (C) arrays, the combiner
@@ -7,7 +7,7 @@ reads C and the extrinsic (X) arrays and feeds the cores, and the writer and
 the drain work on X. So the C column stands on the west side of the partition,
 the X column on the east side, and the logic lies between them with the port
 logic along the edge that faces the spine. Both levels are built by the Tcl
-stages in ``flow/`` (``make partition-place``, ``make top-place``), which find
+stages in ``flow/`` (``make partition-route``, ``make top-route``), which find
 every macro, port and partition by query and take their sizes from the
 netlist.
 
@@ -34,23 +34,23 @@ order, and the M4 pitch).
      - synthesized netlist
    * - cells
      - 43,000
-     - 87,516
+     - 87,478
    * - standard cell area, scan flops counted
      - 6,450 um2
-     - 14,918 um2
+     - 14,941 um2
    * - macro area (six ``fakeram_256x64``)
      - 4,213 um2
      - 4,213 um2
    * - core, width x height
      - 108 x 173 um
-     - 144.72 x 231.12 um
+     - 144.72 x 233.28 um
    * - utilization at floorplan
      - 57%
-     - 57.2%
+     - 56.7%
 
 The netlist figures are from the synthesis of the present RTL
-(``build/fec_partition/synth.v``) and the floorplan stage of placement run P2
-in ``runs/placement.rst``. The netlist is twice the plan's estimate, so the
+(``build/fec_partition/synth.v``) and the floorplan stage of routing run R3
+in ``runs/routing.rst``. The netlist is twice the plan's estimate, so the
 outline is 34% wider and taller than the plan's.
 
 Macros and keep-outs
@@ -64,9 +64,11 @@ column, and the stage stops if there are not exactly three of each. The
 - The C column is flush with the west edge in MY, so that its pins face east
   into the core.
 - The X column is flush with the east edge in R0, pins facing west.
-- Both columns start at the north edge and are stacked without gaps, 126 um
-  tall, which leaves 105 um of full-width rows below them for the cores and
-  the port logic.
+- Both columns start at the north edge and are stacked 0.48 um apart (ten M4
+  pitches), 126.96 um tall, which leaves 106 um of full-width rows below them
+  for the cores and the port logic. The router reads a macro's M4 obstruction
+  as wide metal, which needs 72 nm to the lowest pin of the macro above.
+  Abutted macros put that pin 48 nm from it.
 - Rows are cut 2 um around each macro, which keeps cells off the pin edges
   and leaves room for the pin escapes on M4 and M5.
 
@@ -147,8 +149,8 @@ that both rows face the spine between them with their pins.
   rows.
 - Rows are cut 1 um around each partition.
 
-With the partition of run P2 this gives a spine of 37.68 um and a die of
-462.67 x 508.56 um, against the plan's 355 x 380 um, which rested on the
+With the partition of run R3 this gives a spine of 35.52 um and a die of
+462.67 x 510.72 um, against the plan's 355 x 380 um, which rested on the
 43,000-cell estimate.
 
 .. list-table::
@@ -203,6 +205,104 @@ M7 drops onto the partitions' M6 straps through a macro grid. The M6 to M7 vias
 use a cut pitch of 0.34 by 0.08 um and the M8 to M9 vias 0.114 um, because the
 grid generator's default arrays break the kit's via spacing there.
 
+Scan chains
+-----------
+
+The chains are stitched by place after the first global placement, once the
+flops have their places. Each clock gets its own chains: a flop belongs to the
+clock port that its clock pin traces back to, through buffers and clock gates.
+The ``clk_core`` flops are dealt into eight vertical strips of equal count,
+west to east, and each strip is walked north along its west half and back
+south along its east half, so that every chain starts and ends at the spine
+edge, where the scan pins are. The ``clk_ring`` flops form chain 8 the same way. A
+synchronizer's first stage (a flop of a ``u_*sync*`` instance) never ends a
+chain or a segment, since its output must go to the second stage alone.
+
+At the top the top's own flops are dealt the same way into segments at the
+head of each chain, from ``scan_in[k]`` to ``scan_in[k]`` of P0. The netlist
+carries each chain on through P0, P1, P2, P5, P4 and P3 to ``scan_out[k]``.
+
+``SDFH`` has only QN, so every flop of a chain inverts. The flow writes the
+chains for the scan shift simulation into ``build/<level>/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``scan_chains.rpt``
+     - one line a chain: chain, clock, length (at the top with the six
+       partitions), flops of the level, first and last flop
+   * - ``scan_chains.order``
+     - one line a flop: chain, position from the scan input, instance
+
+Clock trees
+-----------
+
+The partition's trees start at the ``clk_core`` and ``clk_ring`` pins in the
+middle of the spine edge. They are built of LVT buffers only, with a skew
+limit of 30 ps, and estimated as M5 wires (19 mohm/um against the platform's
+51 mohm/um for clock wires). The SRAM clock pins are taken off the net before
+the tree is built and joined to the register leaf nearest to each pin after
+it, because a tree of their own would clock them well ahead of the
+registers.
+
+The top's trees start at the clock pins below the channel between P3 and P4
+and climb that channel to the spine. Each partition's clock pin counts with
+the insertion delay of its timing view, so the views must come from the
+routed partition.
+
+After the tree the constraints are read again, so that port budgets count
+from the mean arrival of the built tree, and setup and hold are repaired with
+SS and FF loaded. The flow adds two constraints of its own
+(``flow/common/flow_sdc.tcl``), which sign-off does not read:
+
+- ``scan_en`` is left free so that shift paths get hold repair, and its paths
+  are not timed. Its input delay on the ring clock would otherwise bind every
+  core flop's enable to the one-period bound between the clocks. The enable's
+  tree is built for slew and load.
+- The SRAM clock pins carry 28 ps of hold uncertainty, 20 ps beyond the
+  clock's own, for the SRAMs' typical-only view and the hold that extraction
+  takes from their inputs.
+
+Repair keeps 40 ps of setup in hand at the base clock, so that the 1.2 GHz
+revision (36.3 ps shorter) stays an ECO. Hold keeps 15 ps in the partition,
+for routing and for the 4 to 6 ps that flat timing finds worse inside a
+block, and 25 ps at the top, whose scan links lost up to 16 ps from the
+routing estimate to extraction.
+
+Routing
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - signal layers
+     - clock layers
+     - global route adjustment
+   * - partition
+     - M2 to M6, M6 bands blocked
+     - M4 to M6
+     - 0.25 on every layer
+   * - top
+     - M2 to M7, M6 bands blocked over the rows and channels
+     - M4 to M7
+     - 0.25 on every layer
+
+M1 carries the cells' pins and the rails and is left out of routing. The
+global routes of the partition use at most 34% of a layer (M4), so the
+platform's adjustment is kept. Fill is plain filler cells of the three
+threshold voltages; decap cells added after routing can break spacing to the
+wires. The GDS is merged from the routed DEF, the kit's cell GDS and, at the
+top, the partition's GDS. The platform has no layout of ``fakeram_256x64``,
+so each SRAM is an empty cell in the GDS.
+
+The partition's views are written from the routed database, one corner a
+session, from the constraints without the driving cell on the ports. The
+abstract's obstructions are clipped to the outline, because they reach 23 nm
+past it and make the top's last wire to each pin a short.
+
 Checks
 ------
 
@@ -224,7 +324,7 @@ reads both DEFs with the level's flow settings and fails on any miss.
    * - partition
      - macros
      - three C flush west in MY, three X flush east in R0, fixed, stacked from
-       the north edge
+       the north edge with the settings' gap
    * - both
      - keep-outs
      - no row within the halo of a macro or partition
@@ -246,10 +346,19 @@ reads both DEFs with the level's flow settings and fails on any miss.
        M6 supply wire inside a band
    * - both
      - layers
-     - flow settings and pins at most M6 (partition) or M7 (top)
+     - flow settings, pins and routed signal wires at most M6 (partition) or
+       M7 (top)
    * - both
      - scan
      - no plain flop left, scan flops present
+   * - both
+     - chains
+     - each chain traced from ``scan_out[k]`` back to ``scan_in[k]`` through
+       flops, buffers, inverters and (at the top) the partitions in ring
+       order, one clock a chain, no chain ending on a synchronizer's first
+       stage, the eight ``clk_core`` chains within one flop of each other,
+       every scan flop on exactly one chain
 
-Scan chains are not stitched yet, so the check counts swapped flops but not
-chains.
+``make check-floorplan`` runs the check on the placed DEFs. The placed part
+takes any later DEF as well, and ``make check-routed`` runs it on the routed
+``final.def`` of both levels.

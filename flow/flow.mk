@@ -1,0 +1,154 @@
+FLOW_DIR ?= $(CURDIR)/flow
+BUILD ?= $(CURDIR)/build
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PNR_THREADS ?= 4
+
+PARTITION := fec_partition
+TOP := karpathos_fec
+PARTITION_DIR := $(BUILD)/$(PARTITION)
+TOP_DIR := $(BUILD)/$(TOP)
+
+PARTITION_NETLIST ?= $(PARTITION_DIR)/synth.v
+PARTITION_SDC ?= $(CURDIR)/constraints/$(PARTITION).sdc $(CURDIR)/constraints/$(PARTITION)_scan.sdc
+TOP_NETLIST ?= $(TOP_DIR)/synth.v
+TOP_SDC ?= $(CURDIR)/constraints/$(TOP).sdc $(CURDIR)/constraints/$(TOP)_scan.sdc
+
+# Placement times the functional mode with scan held off. The enable is left free from the clock tree
+# on, so that shift paths get hold repair.
+PNR_SDC_ENV = SDC_MODE=func CORE_PERIOD_PS=$(or $(CORE_PERIOD_PS),869.6)
+PLACE_ENV = SCAN_EN_FREE=0
+TREE_ENV = SCAN_EN_FREE=1
+
+export FLOW_DIR PLATFORM_DIR
+export THREADS := $(PNR_THREADS)
+
+KLAYOUT ?= klayout
+KIT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+define run_stage
+	@test -n "$(PNR)" || { echo "flow.mk: PNR is not set by tools/tools.mk" >&2; exit 1; }
+	@mkdir -p $(1)/logs
+	cd $(1) && RESULTS_DIR=$(1) REPORTS_DIR=$(1)/reports $(3) \
+	  $(PNR) $(FLOW_DIR)/$(2) > $(1)/logs/$(notdir $(basename $(2)))$(4).log 2>&1 \
+	  || { tail -20 $(1)/logs/$(notdir $(basename $(2)))$(4).log; exit 1; }
+endef
+
+# $(call stream_gds,LEVEL DIR,TOP,EXTRA LEFS,EXTRA GDS)
+# The platform keeps no layout of fakeram_256x64, so it stays a black box in the GDS.
+define stream_gds
+	cd $(1) && $(KLAYOUT) -zz -rd def_file=$(1)/final.def -rd top=$(2) -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(KIT_LEFS) $(3)" -rd gds="$(KIT_GDS) $(4)" -rd black_boxes=fakeram_256x64 -rd out=$(1)/final.gds \
+	  -r $(FLOW_DIR)/common/def2gds.py > $(1)/logs/gds.log 2>&1 || { tail -20 $(1)/logs/gds.log; exit 1; }
+endef
+
+PARTITION_ENV = NETLIST=$(PARTITION_NETLIST) SDC_FILES="$(PARTITION_SDC)" $(PNR_SDC_ENV) FLOW_LEVEL=partition
+TOP_ENV = NETLIST=$(TOP_NETLIST) SDC_FILES="$(TOP_SDC)" $(PNR_SDC_ENV) FLOW_LEVEL=top \
+  BLOCK_LEFS=$(PARTITION_DIR)/$(PARTITION).lef \
+  BLOCK_LIBS_SS=$(PARTITION_DIR)/$(PARTITION)_ss.lib BLOCK_LIBS_FF=$(PARTITION_DIR)/$(PARTITION)_ff.lib \
+  BLOCK_SCAN_CHAINS=$(PARTITION_DIR)/scan_chains.rpt
+
+.PHONY: partition-floorplan partition-place partition-cts partition-groute partition-route partition-views
+.PHONY: top-floorplan top-place top-cts top-groute top-route check-floorplan check-routed layout-pictures
+
+# PARTITION
+partition-floorplan: $(PARTITION_DIR)/1_floorplan.odb
+partition-place: $(PARTITION_DIR)/2_place.odb
+partition-cts: $(PARTITION_DIR)/3_cts.odb
+partition-groute: $(PARTITION_DIR)/4_groute.odb
+partition-route: $(PARTITION_DIR)/final.def $(PARTITION_DIR)/final.gds
+partition-views: $(PARTITION_DIR)/$(PARTITION).lef
+
+$(PARTITION_DIR)/1_floorplan.odb: $(PARTITION_NETLIST) $(PARTITION_SDC) $(FLOW_DIR)/partition/floorplan.tcl \
+    $(FLOW_DIR)/partition/pdn.tcl $(FLOW_DIR)/partition/settings.tcl $(FLOW_DIR)/common/setup.tcl \
+    $(FLOW_DIR)/common/bands.tcl $(FLOW_DIR)/common/scan_swap.tcl
+	$(call run_stage,$(PARTITION_DIR),partition/floorplan.tcl,$(PARTITION_ENV) $(PLACE_ENV))
+
+$(PARTITION_DIR)/2_place.odb: $(PARTITION_DIR)/1_floorplan.odb $(FLOW_DIR)/partition/place.tcl $(FLOW_DIR)/common/scan_stitch.tcl
+	$(call run_stage,$(PARTITION_DIR),partition/place.tcl,$(PARTITION_ENV) $(PLACE_ENV))
+
+$(PARTITION_DIR)/3_cts.odb: $(PARTITION_DIR)/2_place.odb $(FLOW_DIR)/partition/cts.tcl $(FLOW_DIR)/common/clock.tcl \
+    $(FLOW_DIR)/common/flow_sdc.tcl
+	$(call run_stage,$(PARTITION_DIR),partition/cts.tcl,$(PARTITION_ENV) $(TREE_ENV))
+
+$(PARTITION_DIR)/4_groute.odb: $(PARTITION_DIR)/3_cts.odb $(FLOW_DIR)/common/groute.tcl $(FLOW_DIR)/common/flow_sdc.tcl
+	$(call run_stage,$(PARTITION_DIR),common/groute.tcl,$(PARTITION_ENV) $(TREE_ENV))
+
+$(PARTITION_DIR)/5_route.odb: $(PARTITION_DIR)/4_groute.odb $(FLOW_DIR)/common/droute.tcl
+	$(call run_stage,$(PARTITION_DIR),common/droute.tcl,$(PARTITION_ENV) $(TREE_ENV))
+
+$(PARTITION_DIR)/final.odb: $(PARTITION_DIR)/5_route.odb $(FLOW_DIR)/common/final.tcl
+	$(call run_stage,$(PARTITION_DIR),common/final.tcl,$(PARTITION_ENV) $(PLACE_ENV))
+
+$(PARTITION_DIR)/final.def $(PARTITION_DIR)/final.v $(PARTITION_DIR)/final.spef: $(PARTITION_DIR)/final.odb ;
+
+$(PARTITION_DIR)/final.gds: $(PARTITION_DIR)/final.def $(FLOW_DIR)/common/def2gds.py
+	$(call stream_gds,$(PARTITION_DIR),$(PARTITION),,)
+
+# Views for the top, one corner a session, without the driving cell on the ports, from the routed
+# database with extracted wires.
+PARTITION_VIEW_STAGE ?= final
+VIEW_ENV = $(PARTITION_ENV) $(TREE_ENV) SDC_DRIVERS=0 VIEW_STAGE=$(PARTITION_VIEW_STAGE)
+
+$(PARTITION_DIR)/$(PARTITION).lef: $(PARTITION_DIR)/$(PARTITION_VIEW_STAGE).odb $(FLOW_DIR)/partition/views.tcl
+	$(call run_stage,$(PARTITION_DIR),partition/views.tcl,$(VIEW_ENV) VIEW_CORNER=SS,_ss)
+	$(call run_stage,$(PARTITION_DIR),partition/views.tcl,$(VIEW_ENV) VIEW_CORNER=TT,_tt)
+	$(call run_stage,$(PARTITION_DIR),partition/views.tcl,$(VIEW_ENV) VIEW_CORNER=FF,_ff)
+
+$(PARTITION_DIR)/$(PARTITION)_ss.lib $(PARTITION_DIR)/$(PARTITION)_tt.lib $(PARTITION_DIR)/$(PARTITION)_ff.lib: \
+    $(PARTITION_DIR)/$(PARTITION).lef ;
+
+# TOP
+top-floorplan: $(TOP_DIR)/1_floorplan.odb
+top-place: $(TOP_DIR)/2_place.odb
+top-cts: $(TOP_DIR)/3_cts.odb
+top-groute: $(TOP_DIR)/4_groute.odb
+top-route: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds
+
+$(TOP_DIR)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(PARTITION_DIR)/$(PARTITION).lef $(FLOW_DIR)/top/floorplan.tcl \
+    $(FLOW_DIR)/top/pdn.tcl $(FLOW_DIR)/top/settings.tcl $(FLOW_DIR)/common/setup.tcl \
+    $(FLOW_DIR)/common/bands.tcl $(FLOW_DIR)/common/scan_swap.tcl
+	$(call run_stage,$(TOP_DIR),top/floorplan.tcl,$(TOP_ENV) $(PLACE_ENV))
+
+$(TOP_DIR)/2_place.odb: $(TOP_DIR)/1_floorplan.odb $(FLOW_DIR)/top/place.tcl $(FLOW_DIR)/common/scan_stitch.tcl \
+    $(PARTITION_DIR)/scan_chains.rpt
+	$(call run_stage,$(TOP_DIR),top/place.tcl,$(TOP_ENV) $(PLACE_ENV))
+
+$(TOP_DIR)/3_cts.odb: $(TOP_DIR)/2_place.odb $(FLOW_DIR)/top/cts.tcl $(FLOW_DIR)/common/clock.tcl \
+    $(FLOW_DIR)/common/flow_sdc.tcl
+	$(call run_stage,$(TOP_DIR),top/cts.tcl,$(TOP_ENV) $(TREE_ENV))
+
+$(TOP_DIR)/4_groute.odb: $(TOP_DIR)/3_cts.odb $(FLOW_DIR)/common/groute.tcl $(FLOW_DIR)/common/flow_sdc.tcl
+	$(call run_stage,$(TOP_DIR),common/groute.tcl,$(TOP_ENV) $(TREE_ENV))
+
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/4_groute.odb $(FLOW_DIR)/common/droute.tcl
+	$(call run_stage,$(TOP_DIR),common/droute.tcl,$(TOP_ENV) $(TREE_ENV))
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/5_route.odb $(FLOW_DIR)/common/final.tcl
+	$(call run_stage,$(TOP_DIR),common/final.tcl,$(TOP_ENV) $(PLACE_ENV))
+
+$(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb ;
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(PARTITION_DIR)/final.gds $(FLOW_DIR)/common/def2gds.py
+	$(call stream_gds,$(TOP_DIR),$(TOP),$(PARTITION_DIR)/$(PARTITION).lef,$(PARTITION_DIR)/final.gds)
+
+$(PARTITION_DIR)/scan_chains.rpt: $(PARTITION_DIR)/2_place.odb ;
+
+$(PARTITION_DIR)/%.def: $(PARTITION_DIR)/%.odb ;
+$(TOP_DIR)/%.def: $(TOP_DIR)/%.odb ;
+
+# CHECKS AND PICTURES
+check-floorplan: $(PARTITION_DIR)/2_place.def $(TOP_DIR)/2_place.def
+	scripts/check_floorplan.sh partition $(PARTITION_DIR)/1_floorplan.def $(PARTITION_DIR)/2_place.def
+	scripts/check_floorplan.sh top $(TOP_DIR)/1_floorplan.def $(TOP_DIR)/2_place.def $(PARTITION_DIR)/$(PARTITION).lef
+
+# The placed checks again on the routed layouts, after tree and repair have changed the chains.
+check-routed: $(PARTITION_DIR)/final.def $(TOP_DIR)/final.def
+	scripts/check_floorplan.sh partition $(PARTITION_DIR)/1_floorplan.def $(PARTITION_DIR)/final.def
+	scripts/check_floorplan.sh top $(TOP_DIR)/1_floorplan.def $(TOP_DIR)/final.def $(PARTITION_DIR)/$(PARTITION).lef
+
+layout-pictures: $(PARTITION_DIR)/final.def $(TOP_DIR)/final.def
+	PICTURE_WIDTH=320 scripts/layout_picture.sh partition $(PARTITION_DIR)/final.def doc/images/fec_partition.png
+	PICTURE_WIDTH=700 scripts/layout_picture.sh top $(TOP_DIR)/final.def doc/images/karpathos_fec.png $(PARTITION_DIR)/$(PARTITION).lef

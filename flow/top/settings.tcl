@@ -1,0 +1,48 @@
+# FLOORPLAN
+set design karpathos_fec
+set partition_master fec_partition
+set channel_width 10.0
+set x_step 0.432
+set edge_margin 4.32
+set spine_min_height 30.0
+set spine_density 0.45
+set partition_halo 1.0
+
+# LAYERS
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+set side_pin_layers {M4 M6}
+set side_pin_step 0.192
+set south_pin_layers {M5 M3}
+set south_pin_step 0.144
+
+# Pins by edge, each list from low to high coordinate.
+set west_pins {llr_in_ready llr_in_data llr_in_sof llr_in_valid}
+set east_pins {dec_out_ready dec_out_data dec_out_sof dec_out_valid}
+set south_pins {
+  scan_in scan_en ring_in_data ring_in_valid rst_ring_n
+  clk_ring clk_core
+  rst_core_n ring_out_valid ring_out_data scan_out
+}
+
+# PLACEMENT
+set place_density 0.55
+
+# CLOCK TREE
+# LVT buffers only. The partitions are sinks with the insertion delay of their timing views, and the
+# tree is balanced against it.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 30
+set clock_wire_layer M5
+
+# REPAIR
+# As in the partition, 40 ps of setup for the 1.2 GHz ECO. Hold keeps 25 ps, because extraction took up
+# to 16 ps from the top's scan paths against the routing estimate.
+set setup_margin 40
+set hold_margin 25
+
+# ROUTING
+# Share of each layer's tracks that global routing leaves to the detailed router.
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
