@@ -34,10 +34,11 @@ FINAL_karpathos_fec ?= $(addprefix $(BUILD)/karpathos_fec/,final.def final.gds)
 VIEWS_fec_partition ?= $(addprefix $(BUILD)/fec_partition/,fec_partition.lef fec_partition_ss.lib fec_partition_tt.lib fec_partition_ff.lib)
 HANDOFF_fec_partition ?= $(addprefix $(BUILD)/fec_partition/,final.gds final.v final.spef) $(VIEWS_fec_partition)
 HANDOFF_karpathos_fec ?= $(addprefix $(BUILD)/karpathos_fec/,final.gds final.v final.spef)
-CI_FLOW_TARGETS ?= partition-route top-route
+CI_FLOW_TARGETS ?= partition-route top-route check-routed flow-gate
 CI_SIGNOFF_CHECKS ?= lock,design,bench
 SIGNOFF_SCRIPTS ?= check-floorplan own-checks
 
+.PHONY: flow-gate $(addprefix flow-gate-,$(LEVELS))
 .PHONY: all ci signoff-ci model model-test unit bench four-state synth synth-units early signoff equivalence handoff clean FORCE
 .PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix synth-units-,$(LEVELS)) $(addprefix early-,$(LEVELS)) $(addprefix signoff-,$(LEVELS))
 .PHONY: $(addprefix equivalence-,$(LEVELS)) $(addprefix handoff-,$(LEVELS)) $(addprefix signoff-ci-,$(LEVELS))
@@ -46,7 +47,19 @@ SIGNOFF_SCRIPTS ?= check-floorplan own-checks
 all: synth handoff
 
 # CI
-ci: signoff-ci model-test unit synth $(CI_FLOW_TARGETS) early equivalence
+CI_STEPS = signoff-ci model-test unit synth $(CI_FLOW_TARGETS) early equivalence
+
+# Every step runs, so that one failure does not hide the others, and the run ends with a count.
+ci:
+	@scripts/ci_steps.sh $(CI_STEPS)
+
+# A routed level must have no router violation, negative slack, unconstrained endpoint,
+# unmatched name, unconnected supply pin, unrouted net or illegal macro that signoff/pending
+# does not list.
+flow-gate: $(addprefix flow-gate-,$(LEVELS))
+
+$(addprefix flow-gate-,$(LEVELS)): flow-gate-%: $(BUILD)/%/final.def
+	$(PYTHON) scripts/flow_gate.py $* --build build --platform $(ASAP7_DIR) --sdc $(SDC_$*)
 
 signoff-ci: $(addprefix signoff-ci-,$(LEVELS))
 
