@@ -1,0 +1,152 @@
+Runs
+====
+
+One line for each run that decided something. Setup figures are at SS
+(0.63 V, 100 C) and 869.6 ps, hold at SS and FF. Until a whole sign-off run
+exists, the routed figures come from the flow's own extraction with the
+kit's rules; the top's rest on the partition's views and are estimates. A
+dash means the run did not reach or measure that figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold SS / FF (ps)
+     - overflow
+     - router DRC
+     - area (um2)
+     - record
+   * - core trial S
+     - selection stage alone
+     - placed, tree
+     - +34.1
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - ``core_trial.rst``
+   * - core trial D
+     - deepest descent alone
+     - placed, tree
+     - +29.4
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - ``core_trial.rst``
+   * - core
+     - ``fec_core``
+     - placed, tree
+     - +23.3
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - ``core_trial.rst``
+   * - S1
+     - both levels
+     - synthesized
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 17,293 partition, 1,194 top
+     - ``synthesis.rst``
+   * - P1
+     - partition
+     - placed, no repair
+     - -80.0
+     - -18,045
+     - -
+     - 0
+     - -
+     - -
+     - ``placement.rst``
+   * - P2
+     - partition
+     - placed
+     - +40.4
+     - 0
+     - -
+     - 0
+     - -
+     - -
+     - ``placement.rst``
+   * - T1
+     - top, placed partition views
+     - placed
+     - +27.3
+     - 0
+     - -
+     - 0
+     - -
+     - -
+     - ``placement.rst``
+   * - R1
+     - partition
+     - routed
+     - +5.0
+     - 0
+     - +25.0 / +7.1
+     - 0
+     - 0
+     - 20,221
+     - ``routing.rst``
+   * - R2
+     - partition
+     - routed, 40 ps setup margin
+     - +44.9
+     - 0
+     - +24.8 / +5.4
+     - 0
+     - 0
+     - 20,493
+     - ``routing.rst``
+   * - R3
+     - partition
+     - routed, GDS, views
+     - +39.0
+     - 0
+     - +32.3 / +12.0
+     - 0
+     - 0
+     - 20,514
+     - ``routing.rst``
+   * - T2
+     - top
+     - routed
+     - +19.8
+     - 0
+     - +31.1 / +11.9
+     - 0
+     - 1,330
+     - -
+     - ``routing.rst``
+   * - T5
+     - top
+     - routed, GDS
+     - +49.5
+     - 0
+     - +40.8 / +17.7
+     - 0
+     - 0
+     - 2,018 own cells
+     - ``routing.rst``
+   * - flat
+     - top with six partitions
+     - routed, timed flat
+     - +35.0
+     - 0
+     - - / +12.0
+     - -
+     - -
+     - -
+     - ``own_checks.rst``
