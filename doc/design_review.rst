@@ -65,15 +65,16 @@ Plan review
      - medium
      - The clock gate wrapper holds the gate open while its domain's reset
        is asserted.
-     - four-state simulation from all-X and after a random shift sequence
-       (not built yet)
+     - ``make reset-four-state``: the routed netlists from all-X and after a
+       random scan shift (``runs/own_checks.rst``)
    * - R7
      - A registered ``scan_en`` was itself a scan flop, so half the shift
        cycles became capture cycles.
      - medium
      - ``scan_en``, ``scan_in``, ``scan_out`` and the clocks are not
        registered at the boundary; ``scan_en`` is a buffered tree.
-     - scan shift simulation through every chain at the top (not built yet)
+     - ``make scan-shift``: all nine chains of the routed top through the six
+       partitions (``runs/own_checks.rst``)
    * - R8
      - The output budget was charged with the clock insertion delay and
        missed by about 300 ps.
@@ -105,7 +106,8 @@ Plan review
      - No fix: the partition's budgets also count from the mean arrival at
        its registers, and the top's tree is balanced to the partition's
        insertion delay.
-     - flat timing across the hierarchy at SS and FF (not built yet)
+     - ``make flat-timing``: the routed top with six partition netlists at SS
+       and FF, both modes (``runs/own_checks.rst``)
    * - R12
      - One reserved M6 band of 58 um over an SRAM column dropped about 54 mV
        at its centre against 7 mV.
