@@ -74,6 +74,13 @@ def main():
     counts = {key: int(value) for key, value in re.findall(r'gate: (\w+) (\d+)$', text, re.M)}
     setup_report = text.split('gate: check_setup follows', 1)[1].split('gate: check_setup done', 1)[0]
     setup_lines = [line for line in setup_report.splitlines() if line.strip() and not line.startswith('[')]
+    # The raw resets enter only the first stage of their synchronizers and are bounded there by
+    # set_max_delay from an unclocked port, which the constraint check lists as unconstrained.
+    reset_stages = [line for line in setup_lines if re.search(r'u_reset\.u_\w*sync\.stage\[0\]', line)]
+    setup_lines = [line for line in setup_lines if line not in reset_stages and
+                   not (reset_stages and re.match(rf'Warning: There are {len(reset_stages)} unconstrained endpoints', line))]
+    for line in reset_stages:
+        print(f"{level}: raw reset into a synchronizer, bounded by set_max_delay: {line.strip()}")
     unmatched = [line for line in text.splitlines()
                  if re.search(r'(not found|matches nothing|no (ports|pins|cells|nets|clocks) (matched|found))', line, re.I)]
     print(f"{level}: {len(setup_lines)} lines from the constraint check, {len(unmatched)} unmatched names, "
