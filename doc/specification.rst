@@ -385,6 +385,35 @@ Top
   hub.
 - **Reset synchronizers.** See below.
 
+Floorplan and power
+-------------------
+
+The partition is a rectangle with its long side perpendicular to the spine,
+height 1.6 times the width, sized at 57% utilization of standard cells and
+macros. In its own frame the spine edge is south, and every signal pin sits on
+that edge on M3 and M5, with the clock pins in the middle. The three C arrays
+stand in a column flush with the west edge, mirrored so their pins face east,
+and the three X arrays in a column flush with the east edge, pins facing west,
+both starting at the north edge. The logic lies between the columns.
+
+The top places the partitions in two rows of three, P0 to P2 in the north row
+(R0) and P3 to P5 in the south row (MX), each from west to east, with plain
+channels of at most 10 um inside a row. Both rows face the spine between them,
+which holds the top's own logic. The input enters at the spine's west end and
+the output leaves at its east end. Clocks, resets, the ring and scan enter on
+the south edge below the channel between P3 and P4.
+
+A third of the M6 tracks over every partition is kept free for the chip's
+east-west buses, as repeating horizontal bands of 3.2 um in every 9.6 um that
+line up across a row and stay free in the channels. The partition routes
+signals on M1 to M6 and carries its grid on M1 and M2 rails, M5 straps and M6
+straps between the bands, with its supply pins on M6. The top routes signals
+up to M7, drops M7 straps onto the partitions' M6 straps, and builds an M8 and
+M9 mesh fed at the chip's bumps (VDD and VSS alternating on a 40 um grid). The
+static IR drop limit of 3% per rail is shared out as 1% inside a partition and
+2% in the top, with 3 mW for each SRAM macro. The sizes derived from the
+synthesized netlist are in ``floorplan.rst``.
+
 Clocks, resets and scan
 -----------------------
 
