@@ -380,3 +380,39 @@ Not run or not checked
   has no layout of ``fakeram_256x64``. The top's GDS takes the partition's.
 - The views are written from the routed partition with our own extraction;
   the SRAM figures in them rest on a typical-only model and are estimates.
+
+R4: hold of the scan enable in shift
+------------------------------------
+
+A partial sign-off run of R3 at the partition found one hold miss in
+``shift``: ``scan_en`` to the scan enable of ``u_ring.response_data[13]``, by
+10.6 ps at SS and 11.6 ps at FF, one end of 73,574. Timed flat it holds
+(+32.3 ps), because the top's own ``scan_en`` tree adds delay, but the
+partition is signed off alone. The flow had false-pathed ``scan_en`` from the
+tree on, so hold repair never saw its paths. R4 drops only the enable's setup
+checks in the flow (``flow/common/flow_sdc.tcl``) and keeps its hold checks.
+
+R4 was built in a clean clone of the repository (commit ``3d1afdf`` with this
+change), from synthesis to GDS, and timed by ``make flat-timing``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup WNS func SS (ps)
+     - hold func SS / FF (ps)
+     - partition alone, hold shift SS / FF (ps)
+     - router DRC
+   * - R3
+     - +39.0
+     - +32.3 / +12.0
+     - -9.9 / -11.6
+     - 0
+   * - R4
+     - +42.2
+     - +27.1 / +12.3
+     - +27.1 / +12.3
+     - 0
+
+The figures of the whole sign-off run of the partition in
+``runs/signoff_partition.rst`` are from R3.

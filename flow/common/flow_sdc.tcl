@@ -1,10 +1,10 @@
 # SCAN ENABLE
 # From the tree on, scan_en is left free so that shift paths get hold repair. Its input delay on the
 # 20 ns ring clock would then bind every core flop's enable to the one-period bound between the
-# clocks, which no shift or functional check asks for, so the flow times the enable's tree by its
-# slew and load alone. Sign-off holds it at 0 in func and times it at the shift clock.
+# clocks, which no shift or functional check asks for, so the flow drops the enable's setup checks
+# and keeps its hold checks. Sign-off holds it at 0 in func and times it at the shift clock.
 if {[info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE)} {
-  set_false_path -from [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # SRAM HOLD
