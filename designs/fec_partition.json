@@ -16,12 +16,28 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.8696, "target_ns": 0.8696},
-    {"port": "clk_ring", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk_core",
+      "period_ns": 0.8696,
+      "target_ns": 0.8696
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "rst_ring_n", "active": "low", "sync": true}
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "karpathos_fec_tb",
@@ -34,12 +50,15 @@
       "tb/karpathos_fec_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "instance": "dut.u_partition_0",
     "plusargs": [
       "+test=workload",
       "+test=backpressure +seed=1",
+      "+test=fill",
       "+test=resets +seed=1",
       "+test=first_cycle",
       "+test=ring_regs",
@@ -50,12 +69,23 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/product.py",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/flow.mk",
-    "sdc": ["constraints/fec_partition.sdc", "constraints/fec_partition_scan.sdc"]
+    "sdc": [
+      "constraints/fec_partition.sdc",
+      "constraints/fec_partition_scan.sdc"
+    ]
   },
-  "goal": {"figure": "bench_frame_interval_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "bench_frame_interval_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

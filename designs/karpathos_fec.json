@@ -20,12 +20,28 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.8696, "target_ns": 0.8696},
-    {"port": "clk_ring", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk_core",
+      "period_ns": 0.8696,
+      "target_ns": 0.8696
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_ring_n", "active": "low", "sync": false}
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "karpathos_fec_tb",
@@ -34,11 +50,14 @@
       "tb/karpathos_fec_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
       "+test=backpressure +seed=1",
+      "+test=fill",
       "+test=resets +seed=1",
       "+test=first_cycle",
       "+test=ring_regs",
@@ -49,12 +68,24 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/product.py",
-  "macros": ["fakeram_256x64", "fec_partition"],
+  "macros": [
+    "fakeram_256x64",
+    "fec_partition"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/flow.mk",
-    "sdc": ["constraints/karpathos_fec.sdc", "constraints/karpathos_fec_scan.sdc"]
+    "sdc": [
+      "constraints/karpathos_fec.sdc",
+      "constraints/karpathos_fec_scan.sdc"
+    ]
   },
-  "goal": {"figure": "bench_frame_interval_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "bench_frame_interval_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -117,9 +117,10 @@ Runs
 
 Each run is one entry of the bench's plusargs, and sign-off runs the same
 list. Every run that decodes costs about 20,000 core cycles, so the lone ring
-reset shares a run with the core reset (``resets``) and the lone frame's
-latency is taken in ``first_cycle``. That keeps the set of runs within the 40
-seconds that sign-off allows.
+reset shares a run with the core reset (``resets``), the lone frame's
+latency is taken in ``first_cycle``, and ``fill`` ends with a core reset
+instead of decoding the frames still held. That keeps the set of runs within
+the 40 seconds that sign-off allows.
 
 .. list-table::
    :header-rows: 1
@@ -145,6 +146,16 @@ seconds that sign-off allows.
        their frames until their turn. Nothing may be lost, duplicated or
        reordered, and no output may follow.
      - valid/ready rules, in-order collection, S3
+   * - ``test=fill``
+     - Frames 0 to 23 offered back to back with ``dec_out_ready`` held low.
+       The input must stop after exactly 18 frames (three slots in each
+       partition), allowing three beats of the next frame for the port
+       register and the skid buffer, and take nothing for 400 cycles. Output
+       frames are then let through one at a time. Each one frees a slot of
+       one partition, which must take exactly the next frame before the
+       input stops again at the next partition. Frames 0 to 5 are checked,
+       and a core reset then drops the 18 frames in flight.
+     - input stopped by a full output, slot credits of every partition
    * - ``test=resets,seed=1``
      - A core reset alone at a random beat (20 to 219) of the eighth frame,
        with seven frames in flight, while the source carries on with the
@@ -171,13 +182,19 @@ seconds that sign-off allows.
    * - ``test=ring_regs``
      - The reset value of every register (hub through node 6 and node 7, all
        six partitions), unused addresses, writes to read-only and unused
-       addresses (ignored, status 0). The alternate weights written into
-       every partition with the unnamed bits set, read back masked. Frames 0
-       to 5 then decode with them and are checked against
-       ``frames_out_alt.hex``. ``SLOT_STATE`` shows one decoding slot while
-       each partition decodes. The counters are read while the frames decode
-       and after they leave.
-     - register map, weights, counters
+       addresses (ignored, status 0). Frames 6 to 11 then start with the
+       reset weights, and ``SLOT_STATE`` must show one decoding slot in each
+       partition. While they decode, the alternate weights are written into
+       every partition with the unnamed bits set. Frames 0 to 5, opened after
+       the last write response, must decode with the alternate weights
+       (``frames_out_alt.hex``) and frames 6 to 11 with the reset weights.
+       All 96 weights are read back masked while frames 0 to 5 decode. The
+       hub's ``FRAMES_IN`` is read while frames arrive and ``FRAMES_OUT``
+       while they leave, and each value must lie between the bench's counts
+       at the request and at the response. The partition counters are read
+       while the frames decode and after they leave.
+     - register map, weights, weight write while frames decode, counter
+       read while it counts
    * - ``test=ring_core_reset``
      - Accesses while the core domain is held in reset: writes dropped, reads
        0, status 1, hub registers of the ring domain still answered. After
@@ -253,12 +270,12 @@ and ``first_cycle`` and ``resets`` from all ones.
      - 6.7 s
      - 6
    * - ``test=ring_regs``
-     - 34,021
+     - 45,607
      - 13.92 ns
-     - 473.6 us
-     - 3.9 s
-     - 7.7 s
-     - 322
+     - 634.9 us
+     - 5.4 s
+     - not run
+     - 713
    * - ``test=ring_core_reset``
      - 18,153
      - 3.48 ns
@@ -280,15 +297,28 @@ and ``first_cycle`` and ``resets`` from all ones.
      - 0.2 s
      - 1.6 s
      - 16
+   * - ``test=fill``
+     - 33,296
+     - 0.870 ns
+     - 29.0 us
+     - 4.2 s
+     - not run
+     - 6
    * - all runs
-     - 219,753
+     - 264,635
      -
      -
-     - 22.8 s
-     - 56.0 s
+     - 28.5 s
+     - not run
      -
 
-A second Verilator pass of the same runs took 24.9 s in all.
+The rows of ``ring_regs`` and ``fill`` are from the bench as changed for
+coverage and mutants (``runs/coverage_mutants.rst``), in Verilator alone, and
+their total adds them to the other rows above. In that pass all nine runs
+passed, four at a time on a machine with a load average of 5 to 8, and took
+34.0 s together, with the unchanged runs 1.3 times slower than in the table.
+A second Verilator pass of the first eight runs, before that change, took
+24.9 s in all.
 
 The bench check of sign-off (``signoff run signoff/karpathos_fec.toml --only
 design,bench``) ran the same runs in 25.5 s of simulation and accepted the
@@ -344,7 +374,14 @@ Where the documents leave a choice, the bench takes the following one.
 - ``SLOT_STATE`` is read 2,500 core cycles after the last input beat, when a
   partition holding one frame must show exactly one slot decoding (2) and
   the others free.
-- Counters are only compared where no event can meet the read.
+- Counters are only compared exactly where no event can meet the read.
+  Where one can (the hub's ``FRAMES_IN`` and ``FRAMES_OUT`` in
+  ``ring_regs``), the value must lie between the bench's counts when the
+  request is sent and when the response returns.
+- With ``dec_out_ready`` low from the start, every partition takes exactly
+  three frames, one for each slot, and the input then stops at the first
+  frame for P0. The port register and the skid buffer may still take three
+  beats of that frame.
 
 Bench checked against faults
 ----------------------------
@@ -392,16 +429,24 @@ of the faults below. Every fault made its run fail with the error shown.
      - any
      - 4237 lines missing or malformed in tests/cases/frames*.hex
 
+Coverage and mutants
+--------------------
+
+Sign-off's coverage and mutant checks, and what survives them, are recorded
+in ``runs/coverage_mutants.rst``. With the nine runs the top catches 27 of
+the 30 mutants drawn over all modules and 17 of the 20 in control logic.
+
 Not covered
 -----------
 
 - The payload of a frame padded after an early start-of-frame is not checked,
   because the vectors hold no such frame.
-- The output stall in ``backpressure`` does not fill every slot, so the
-  input stopping because the output is full is not seen.
-- A weight written while frames decode (it applies only to frames that start
-  later) and a counter read while it counts are not exercised.
 - Scan shift and the scan ports are not exercised here (``scan_en`` is 0).
+- Two frames ready for a pass in the same cycle, a frame start in the cycle
+  where another frame's drain ends, and a request that reaches a partition
+  before the previous handshake has returned to zero are not reached. The
+  first two are one-cycle coincidences, and the last needs a core clock
+  slower than the ring's round trip.
 - A write replayed by the core side after a core reset looks from the ports
   like a write that reached the core side after the reset ended, so
   ``ring_core_reset`` only catches a replay whose response came back before
