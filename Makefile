@@ -35,7 +35,7 @@ VIEWS_fec_partition ?= $(addprefix $(BUILD)/fec_partition/,fec_partition.lef fec
 HANDOFF_fec_partition ?= $(addprefix $(BUILD)/fec_partition/,final.gds final.v final.spef) $(VIEWS_fec_partition)
 HANDOFF_karpathos_fec ?= $(addprefix $(BUILD)/karpathos_fec/,final.gds final.v final.spef)
 CI_FLOW_TARGETS ?= partition-route top-route check-routed flow-gate
-CI_SIGNOFF_CHECKS ?= lock,design,bench
+CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
 SIGNOFF_SCRIPTS ?= check-floorplan own-checks
 
 .PHONY: flow-gate $(addprefix flow-gate-,$(LEVELS))
