@@ -1,0 +1,76 @@
+Whole sign-off run of the partition
+===================================
+
+The first whole run of ``signoff run signoff/fec_partition.toml -j 4`` read
+routing run R3 (``runs/routing.rst``) and the RTL and bench of commit
+``a0de1eb``'s parent line (the RTL unchanged since ``e9acc78``). It took
+112 minutes. The verdict was SIGNOFF FAIL, but every check that failed did so
+only because ``signoff/pending`` still listed rows for it from before the
+layout existed, and those rows have been removed. What is left open:
+
+.. code-block:: text
+
+   OPEN  slack        33 of 36 items passed
+         fail hold/shift/FF: -0.011981 ns, scan_en to u_ring.response_data[13]$_DFFE_PP_/SE;
+              1 of 73574 endpoints miss
+   OPEN  electrical   12 of 13 items passed
+         fail port_buffers: scan_en reaches logic with no port buffer
+   OPEN  gatesim      0 of 16 items passed
+         fail synth/test=workload: fails from seed2, seed3, ones: Assertion failed in
+              karpathos_fec_tb.dut.u_distributor.g_check[2].slot_credit_no_overflow
+   OPEN  record       0 of 1 items passed
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, func, SS / TT / FF
+     - +43.1 / +262.2 / +299.2 ps
+   * - hold slack, func, SS / TT / FF
+     - +31.7 / +19.6 / +11.3 ps
+   * - hold slack, shift, SS / TT / FF
+     - -10.6 / -9.5 / -12.0 ps (one end)
+   * - clock latency and skew
+     - 230.4 ps, 27.2 ps; port registers within 18.3 ps
+   * - static IR drop
+     - 6.9 mV, 0.985% (limit 1%)
+   * - power on the workload
+     - 105.2 mW, of which 37.3 mW the SRAMs (3 mW each from the limits plus Liberty)
+   * - DRC
+     - 0 markers in judged rules, 36,272 in the 12 rules that stock blocks break
+   * - router violations, LVS
+     - 0; LVS passed (SRAMs as black boxes)
+   * - coverage
+     - 99.4% of lines, 98.4% of branches
+   * - mutants
+     - 29 of 30, 18 of 20 in control logic
+   * - cells
+     - 87,472 synthesized, 101,368 placed; utilization 60.8%
+
+Diagnosis and fixes
+-------------------
+
+- **Shift hold at ``scan_en``.** The flow false-pathed ``scan_en`` from the
+  clock tree on, so hold repair never saw the enable's paths. The flow now
+  drops only the enable's setup checks; a clean rebuild (R4) gives +12.3 ps
+  of hold at FF in shift for the partition alone. Not yet signed off.
+- **Port buffer on ``scan_en``.** Placement buffers the ports while the
+  functional constraints hold ``scan_en`` by case analysis, and the buffer
+  pass skips such inputs. The fix lifts the analysis around the buffer pass;
+  it is being tried in a clean rebuild.
+- **Gate-level simulation.** The partition is simulated as its netlist
+  inside the top's RTL. From a random or all-ones start the top's reset
+  pipeline needs six cycles before its own flops are in reset, and in those
+  cycles the RTL assertion on the distributor's slot credits sees the
+  netlist's unreset credit pulses and fires. The assertions must be armed
+  only once a reset has reached their unit. Not fixed yet.
+- **Record.** ``runs/signoff.csv`` is written once a whole run passes.
+
+Not run
+-------
+
+The ECO period (833.3 ps) and the top level were not part of this run.
