@@ -416,3 +416,37 @@ change), from synthesis to GDS, and timed by ``make flat-timing``:
 
 The figures of the whole sign-off run of the partition in
 ``runs/signoff_partition.rst`` are from R3.
+
+R5: port buffer on the scan enable
+----------------------------------
+
+The same sign-off run found ``scan_en`` reaching logic with no port buffer
+(``electrical``, ``port_buffers``). Placement buffers the ports while the
+functional constraints hold ``scan_en`` at 0 by case analysis, and the buffer
+pass skips inputs under case analysis. R5 lifts the analysis around the
+buffer pass at both levels (``flow/partition/place.tcl``,
+``flow/top/place.tcl``). It was built in the same clean clone as R4, with
+both changes, from placement to GDS at both levels, and the partition was
+then judged by ``signoff run ... --only electrical,slack``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - setup WNS func SS (ps)
+     - hold SS / FF (ps)
+     - router DRC
+     - sign-off electrical, slack
+   * - R5
+     - partition
+     - +44.3 (sign-off: +51.6)
+     - +28.3 / +12.5 (sign-off: +11.3, every mode and corner)
+     - 0
+     - both pass
+   * - R5
+     - top
+     - +42.3
+     - +43.9 / +18.7
+     - 0
+     - not run

@@ -8,7 +8,16 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_dont_use $flow_dont_use
 
 # PORT BUFFERS
+# The port buffer pass skips inputs under case analysis, and placement holds scan_en at 0, so the
+# analysis is lifted around it: scan_en switches in shift and needs its port buffer too.
+set scan_en_held [expr {!$::env(SCAN_EN_FREE)}]
+if {$scan_en_held} {
+  unset_case_analysis [get_ports scan_en]
+}
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+if {$scan_en_held} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # GLOBAL PLACEMENT
 set start [clock seconds]
