@@ -1,0 +1,64 @@
+Sign-off run of the top
+=======================
+
+The top was judged by ``signoff run signoff/karpathos_fec.toml -j 4`` with
+every check of a whole run but ``drc``, ``coverage`` and ``mutants``, on
+routing run T5 (``runs/routing.rst``) and the partition views of R3. The DRC
+deck takes most of a top run and was left for a run in which the rest
+passes; coverage and mutants of the same bench are in
+``runs/coverage_mutants.rst``. The run took 40 minutes. As at the partition,
+most checks failed only because ``signoff/pending`` still listed rows from
+before the layout existed; those rows have been removed. What is left open:
+
+.. code-block:: text
+
+   OPEN  electrical   fail port_buffers: 2 ports meet logic with no buffer or pad between:
+                      dec_out_ready, rst_ring_n
+   OPEN  gatesim      11 of 18 items passed
+                      fail final/test=ring_regs: fails from seed1, seed2, seed3, ones:
+                      ring response header 8000 to request 1800
+   OPEN  ir           fail drop/VDD: 2.7287 % (at most 2), 19.1 mV at u_partition_1 (231.336, 331.022)
+                      fail drop/VSS: 2.8707 % (at most 2), 20.1 mV at u_partition_1 (231.336, 331)
+   OPEN  levels       fail fec_partition: build/signoff/fec_partition/report.json says FAIL
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, func, SS / TT / FF
+     - +70.7 / +136.1 / +173.0 ps (partitions by their timing views)
+   * - hold slack, SS / TT / FF (func and shift)
+     - +41.5 / +27.8 / +18.1 ps
+   * - clock latency and skew of the top's registers
+     - 468.0 ps, 18.8 ps; port registers within 10.3 ps
+   * - power on the workload
+     - 633.4 mW, of which 631.4 mW the six partitions (105.2 mW each)
+   * - static IR drop
+     - 20.1 mV, 2.87% (limit 2% at the top)
+   * - router violations
+     - 0
+   * - cells of all levels
+     - 529,490 synthesized (6,356 of the top's own); frame interval 2,731 cycles
+
+Diagnosis
+---------
+
+- **IR drop.** The drop peaks over the north-middle partition, the farthest
+  from the supply pins on M9 at the present pitch. The mesh needs more feed
+  points or wider M9 straps over the partitions; not changed yet.
+- **Port buffers.** Two inputs still go straight into logic at the top; the
+  flow's port buffer pass left them out. Not diagnosed yet.
+- **Gate-level simulation of the routed top.** Runs that use the ring fail on
+  the routed netlist and pass on the synthesized one, while equivalence of
+  the two is proved with scan held off. Under investigation; the pending row
+  gives the state.
+- **Levels.** The top can pass only after the partition's whole run does.
+
+Not run
+-------
+
+DRC at the top, a whole run with the fixes of R4 and R5, and the ECO period.
