@@ -150,3 +150,44 @@ dash means the run did not reach or measure that figure.
      - -
      - -
      - ``own_checks.rst``
+   * - R4
+     - partition, clean clone
+     - routed, scan_en hold kept
+     - +42.2
+     - 0
+     - +27.1 / +12.3
+     - 0
+     - 0
+     - -
+     - ``routing.rst``
+   * - R5
+     - both levels, clean clone
+     - routed, scan_en port buffer
+     - +44.3 partition, +42.3 top
+     - 0
+     - +28.3 / +12.5, +43.9 / +18.7
+     - 0
+     - 0
+     - -
+     - ``routing.rst``
+   * - SP1
+     - partition, whole sign-off on R3
+     - signed off: FAIL (4 open)
+     - +43.1
+     - 0
+     - +31.7 / +11.3 func, -12.0 shift
+     - -
+     - 0
+     - 20,407 (cells and SRAMs)
+     - ``signoff_partition.rst``
+   * - ST1
+     - top, sign-off without DRC on T5
+     - signed off: FAIL (4 open)
+     - +70.7
+     - 0
+     - +41.5 / +18.1
+     - -
+     - 0
+     - 2,018 own cells
+     - ``signoff_top.rst``
+
