@@ -14,7 +14,7 @@ before the layout existed; those rows have been removed. What is left open:
 
    OPEN  electrical   fail port_buffers: 2 ports meet logic with no buffer or pad between:
                       dec_out_ready, rst_ring_n
-   OPEN  gatesim      11 of 18 items passed
+   OPEN  gatesim      11 of 18 items passed (passes after the bench fix below)
                       fail final/test=ring_regs: fails from seed1, seed2, seed3, ones:
                       ring response header 8000 to request 1800
    OPEN  ir           fail drop/VDD: 2.7287 % (at most 2), 19.1 mV at u_partition_1 (231.336, 331.022)
@@ -52,10 +52,17 @@ Diagnosis
   points or wider M9 straps over the partitions; not changed yet.
 - **Port buffers.** Two inputs still go straight into logic at the top; the
   flow's port buffer pass left them out. Not diagnosed yet.
-- **Gate-level simulation of the routed top.** Runs that use the ring fail on
-  the routed netlist and pass on the synthesized one, while equivalence of
-  the two is proved with scan held off. Under investigation; the pending row
-  gives the state.
+- **Gate-level simulation of the routed top.** Runs that use the ring
+  failed on the routed netlist and passed on the synthesized one. A probe of
+  the hub's ``clk_ring`` flops showed ``u_ring_hub.in_data`` taking the new
+  ``ring_in_data`` at the same edge at which ``in_valid`` took the old
+  ``ring_in_valid``: the bench changed the inputs in the time step of the
+  clock edge, and with no cell delays the routed netlist's port flops lost
+  that race, so a packet's data word was read as its header. The netlist is
+  correct and static timing meets hold on those paths. The bench now drives
+  every input 50 ps after its launching edge, and ``signoff run ... --only
+  gatesim`` then passes every item at the top (all runs on both netlists
+  from every start, 727 s).
 - **Levels.** The top can pass only after the partition's whole run does.
 
 Not run
