@@ -81,6 +81,7 @@ module karpathos_fec
   top_llr_input u_llr_input (
     .clk_core     (clk_core),
     .rst_n        (core_rst_n),
+    .rst_port_n   (rst_core_n),
     .scan_en      (scan_en),
     .llr_in_valid (llr_in_valid),
     .llr_in_sof   (llr_in_sof),
@@ -95,6 +96,7 @@ module karpathos_fec
   top_distributor u_distributor (
     .clk_core            (clk_core),
     .rst_n               (core_rst_n),
+    .rst_port_n          (rst_core_n),
     .scan_en             (scan_en),
     .head_valid          (head_valid),
     .head_sof            (head_sof),
@@ -114,6 +116,7 @@ module karpathos_fec
     .clk_core             (clk_core),
     .clk_ring             (clk_ring),
     .core_rst_n           (core_rst_n),
+    .rst_port_n           (rst_core_n),
     .ring_rst_n           (ring_rst_n),
     .core_column_rst_n    (core_column_rst_n),
     .ring_column_rst_n    (ring_column_rst_n),
@@ -151,6 +154,7 @@ module karpathos_fec
   top_collector u_collector (
     .clk_core        (clk_core),
     .rst_n           (core_rst_n),
+    .rst_port_n      (rst_core_n),
     .scan_en         (scan_en),
     .result_valid    (result_valid),
     .result_sof      (result_sof),

@@ -4,6 +4,7 @@ module top_collector
 (
   input  logic clk_core,
   input  logic rst_n,
+  input  logic rst_port_n,      // core reset port of the top, read by the checks alone
   input  logic scan_en,
   input  logic result_valid,
   input  logic result_sof,
@@ -71,6 +72,7 @@ module top_collector
   ) u_fifo (
     .clk_core    (clk_core),
     .rst_n       (rst_n),
+    .rst_port_n  (rst_port_n),
     .scan_en     (scan_en),
     .write_valid (result_valid),
     .write_data  ({turn_done, result_sof, result_data}),
@@ -107,8 +109,16 @@ module top_collector
   end
 
   // CHECKS
-  grant_never_at_turn_end: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) !(grant && turn_done));
-  beat_only_against_credit: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) !(result_valid && (received == granted)));
-  sof_on_first_row: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) !(result_valid && (result_sof != (received == 6'd0))));
+  // rst_n reaches this unit from the reset port through six registers that start at random,
+  // so a check also waits until the port itself has been high for seven samples.
+  property after_reset(check);
+    @(posedge clk_core) disable iff (rst_n !== 1'b1)
+      (rst_port_n && $past(rst_port_n, 1) && $past(rst_port_n, 2) && $past(rst_port_n, 3)
+        && $past(rst_port_n, 4) && $past(rst_port_n, 5) && $past(rst_port_n, 6)) |-> check;
+  endproperty
+
+  grant_never_at_turn_end: assert property (after_reset(!(grant && turn_done)));
+  beat_only_against_credit: assert property (after_reset(!(result_valid && (received == granted))));
+  sof_on_first_row: assert property (after_reset(!(result_valid && (result_sof != (received == 6'd0)))));
 
 endmodule

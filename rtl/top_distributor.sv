@@ -4,6 +4,7 @@ module top_distributor
 (
   input  logic clk_core,
   input  logic rst_n,
+  input  logic rst_port_n,      // core reset port of the top, read by the checks alone
   input  logic scan_en,
   input  logic head_valid,
   input  logic head_sof,
@@ -122,9 +123,17 @@ module top_distributor
   end
 
   // CHECKS
+  // rst_n reaches this unit from the reset port through six registers that start at random,
+  // so a check also waits until the port itself has been high for seven samples.
+  property after_reset(check);
+    @(posedge clk_core) disable iff (rst_n !== 1'b1)
+      (rst_port_n && $past(rst_port_n, 1) && $past(rst_port_n, 2) && $past(rst_port_n, 3)
+        && $past(rst_port_n, 4) && $past(rst_port_n, 5) && $past(rst_port_n, 6)) |-> check;
+  endproperty
+
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_check
-    slot_credit_no_overflow: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
-      !(frame_credit[p] && !credit_used[p] && (slot_credits[p] == 2'd3)));
+    slot_credit_no_overflow: assert property (after_reset(
+      !(frame_credit[p] && !credit_used[p] && (slot_credits[p] == 2'd3))));
   end
 
 endmodule

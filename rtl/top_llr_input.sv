@@ -2,6 +2,7 @@
 module top_llr_input (
   input  logic clk_core,
   input  logic rst_n,
+  input  logic rst_port_n,      // core reset port of the top, read by the checks alone
   input  logic scan_en,
   input  logic llr_in_valid,
   input  logic llr_in_sof,
@@ -94,7 +95,15 @@ module top_llr_input (
   end
 
   // CHECKS
-  skid_no_overflow: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) !((skid_count == 2'd2) && port_valid));
-  take_only_head: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) !(head_take && !head_valid));
+  // rst_n reaches this unit from the reset port through six registers that start at random,
+  // so a check also waits until the port itself has been high for seven samples.
+  property after_reset(check);
+    @(posedge clk_core) disable iff (rst_n !== 1'b1)
+      (rst_port_n && $past(rst_port_n, 1) && $past(rst_port_n, 2) && $past(rst_port_n, 3)
+        && $past(rst_port_n, 4) && $past(rst_port_n, 5) && $past(rst_port_n, 6)) |-> check;
+  endproperty
+
+  skid_no_overflow: assert property (after_reset(!((skid_count == 2'd2) && port_valid)));
+  take_only_head: assert property (after_reset(!(head_take && !head_valid)));
 
 endmodule

@@ -6,6 +6,7 @@ module top_output_fifo #(
 ) (
   input  logic clk_core,
   input  logic rst_n,
+  input  logic rst_port_n,      // core reset port of the top, read by the checks alone
   input  logic scan_en,
   input  logic write_valid,
   input  logic [WIDTH-1:0] write_data,
@@ -60,9 +61,16 @@ module top_output_fifo #(
   assign read_data = entry_data[read_pointer];
 
   // CHECKS
-  fifo_no_overflow: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
-    !(write_valid && !read_take && (count == (POINTER_W + 1)'(DEPTH))));
-  fifo_no_underflow: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
-    !(read_take && (count == '0)));
+  // rst_n reaches this unit from the reset port through six registers that start at random,
+  // so a check also waits until the port itself has been high for seven samples.
+  property after_reset(check);
+    @(posedge clk_core) disable iff (rst_n !== 1'b1)
+      (rst_port_n && $past(rst_port_n, 1) && $past(rst_port_n, 2) && $past(rst_port_n, 3)
+        && $past(rst_port_n, 4) && $past(rst_port_n, 5) && $past(rst_port_n, 6)) |-> check;
+  endproperty
+
+  fifo_no_overflow: assert property (after_reset(
+    !(write_valid && !read_take && (count == (POINTER_W + 1)'(DEPTH)))));
+  fifo_no_underflow: assert property (after_reset(!(read_take && (count == '0))));
 
 endmodule

@@ -39,7 +39,8 @@ module top_reset (
 
   // PIPELINES
   // A partition sees the column register, the boundary register and its own input register,
-  // so the top's logic takes three registers after the synchronizer as well.
+  // so the top's logic takes three registers after the synchronizer as well. The checks in
+  // the top's units count on these six registers from the port to core_rst_n.
   always_ff @(posedge clk_core) begin
     core_column_rst_n <= {3{core_synced_n}};
     core_pipeline_n <= {core_pipeline_n[1:0], core_synced_n};

@@ -5,6 +5,7 @@ module top_spine
   input  logic clk_core,
   input  logic clk_ring,
   input  logic core_rst_n,
+  input  logic rst_port_n,                // core reset port of the top, read by the column checks alone
   input  logic ring_rst_n,
   input  logic [2:0] core_column_rst_n,
   input  logic [2:0] ring_column_rst_n,
@@ -93,6 +94,7 @@ module top_spine
     ) u_column (
       .clk_core           (clk_core),
       .rst_n              (core_rst_n),
+      .rst_port_n         (rst_port_n),
       .scan_en            (scan_en),
       .beat_in_valid      (beat_chain_valid[c]),
       .beat_in_partition  (beat_chain_partition[c]),

@@ -6,6 +6,7 @@ module top_spine_column
 ) (
   input  logic clk_core,
   input  logic rst_n,
+  input  logic rst_port_n,                        // core reset port of the top, read by the checks alone
   input  logic scan_en,
 
   // tile beats, eastwards
@@ -132,7 +133,15 @@ module top_spine_column
   end
 
   // CHECKS
-  result_one_source: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
-    (32'(result_in_valid) + 32'(result_local_valid[0]) + 32'(result_local_valid[1])) <= 1);
+  // rst_n reaches this unit from the reset port through six registers that start at random,
+  // so a check also waits until the port itself has been high for seven samples.
+  property after_reset(check);
+    @(posedge clk_core) disable iff (rst_n !== 1'b1)
+      (rst_port_n && $past(rst_port_n, 1) && $past(rst_port_n, 2) && $past(rst_port_n, 3)
+        && $past(rst_port_n, 4) && $past(rst_port_n, 5) && $past(rst_port_n, 6)) |-> check;
+  endproperty
+
+  result_one_source: assert property (after_reset(
+    (32'(result_in_valid) + 32'(result_local_valid[0]) + 32'(result_local_valid[1])) <= 1));
 
 endmodule
