@@ -199,7 +199,7 @@ M7.
    * - M8, M9
      - mesh, supply pins on M9
      - 1.6 um
-     - 40 um
+     - 20 um
 
 M7 drops onto the partitions' M6 straps through a macro grid. The M6 to M7 vias
 use a cut pitch of 0.34 by 0.08 um and the M8 to M9 vias 0.114 um, because the

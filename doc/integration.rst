@@ -15,7 +15,7 @@ Placement in the chip
   clocks, resets, the register ring and the scan ports enter on the south
   edge below the channel between P3 and P4.
 - Signals use M1 to M7. M8 and M9 carry the block's power mesh, which is fed
-  from the chip's bumps, VDD and VSS alternating on a 40 um grid.
+  from the chip's bumps, VDD and VSS alternating on a 20 um grid.
 - A third of the M6 tracks over every partition is left free for the chip's
   east-west buses between the emulator and the checker, as horizontal bands
   of 3.2 um in every 9.6 um that line up across each row of partitions and

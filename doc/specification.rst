@@ -409,7 +409,7 @@ line up across a row and stay free in the channels. The partition routes
 signals on M1 to M6 and carries its grid on M1 and M2 rails, M5 straps and M6
 straps between the bands, with its supply pins on M6. The top routes signals
 up to M7, drops M7 straps onto the partitions' M6 straps, and builds an M8 and
-M9 mesh fed at the chip's bumps (VDD and VSS alternating on a 40 um grid). The
+M9 mesh fed at the chip's bumps (VDD and VSS alternating on a 20 um grid). The
 static IR drop limit of 3% per rail is shared out as 1% inside a partition and
 2% in the top, with 3 mW for each SRAM macro. The sizes derived from the
 synthesized netlist are in ``floorplan.rst``.

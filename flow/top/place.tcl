@@ -18,6 +18,19 @@ buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 if {$scan_en_held} {
   set_case_analysis 0 [get_ports scan_en]
 }
+# Setup repair may take out a buffer that it finds on a critical path, a port buffer too: the
+# sign-off run on T5 found dec_out_ready and rst_ring_n going straight into logic. The port buffers
+# are held by dont_touch; their output nets stay free for repair to buffer.
+set port_buffers {}
+foreach port [get_ports *] {
+  foreach cell [get_cells -quiet -of_objects [get_nets -quiet -of_objects $port]] {
+    if {[get_property $cell ref_name] eq "BUFx4_ASAP7_75t_R"} {
+      lappend port_buffers $cell
+    }
+  }
+}
+set_dont_touch $port_buffers
+puts "port buffers held: [llength $port_buffers]"
 
 # GLOBAL PLACEMENT
 set start [clock seconds]
