@@ -46,6 +46,9 @@ endef
 # PLACE AND ROUTE
 # flow/flow.mk runs each stage as $(PNR) SCRIPT.
 PNR = $(LAYPNR) -no_init -no_splash -threads $(PNR_THREADS) -exit
+# Settings of laypnr's own, sourced by the stages after loading (flow/ names no tool).
+PNR_HOOK := $(CURDIR)/tools/pnr_hook.tcl
+export PNR_HOOK
 
 # FOUR-STATE SIMULATION
 # Runners take the simulator from FOUR_STATE_SIM, as in $$FOUR_STATE_SIM -f FILES.f --top TB.
