@@ -112,11 +112,11 @@ $(TOP_DIR)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(PARTITION_DIR)/$(PARTITI
     $(FLOW_DIR)/common/bands.tcl $(FLOW_DIR)/common/scan_swap.tcl
 	$(call run_stage,$(TOP_DIR),top/floorplan.tcl,$(TOP_ENV) $(PLACE_ENV))
 
-$(TOP_DIR)/2_place.odb: $(TOP_DIR)/1_floorplan.odb $(FLOW_DIR)/top/place.tcl $(FLOW_DIR)/common/scan_stitch.tcl \
+$(TOP_DIR)/2_place.odb: $(TOP_DIR)/1_floorplan.odb $(FLOW_DIR)/top/place.tcl $(FLOW_DIR)/top/ports.tcl $(PNR_HOOK) $(FLOW_DIR)/common/scan_stitch.tcl \
     $(PARTITION_DIR)/scan_chains.rpt
 	$(call run_stage,$(TOP_DIR),top/place.tcl,$(TOP_ENV) $(PLACE_ENV))
 
-$(TOP_DIR)/3_cts.odb: $(TOP_DIR)/2_place.odb $(FLOW_DIR)/top/cts.tcl $(FLOW_DIR)/common/clock.tcl \
+$(TOP_DIR)/3_cts.odb: $(TOP_DIR)/2_place.odb $(FLOW_DIR)/top/cts.tcl $(FLOW_DIR)/top/ports.tcl $(PNR_HOOK) $(FLOW_DIR)/common/clock.tcl \
     $(FLOW_DIR)/common/flow_sdc.tcl
 	$(call run_stage,$(TOP_DIR),top/cts.tcl,$(TOP_ENV) $(TREE_ENV))
 

@@ -2,8 +2,13 @@ source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/timing.tcl
 source $::env(FLOW_DIR)/common/clock.tcl
 source $::env(FLOW_DIR)/top/settings.tcl
+source $::env(FLOW_DIR)/top/ports.tcl
 
 load_stage 2_place {SS FF}
+# The place-and-route tool's own settings, where the make include names a hook.
+if {[info exists ::env(PNR_HOOK)]} {
+  source $::env(PNR_HOOK)
+}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_dont_use $flow_dont_use
 set start [clock seconds]
@@ -30,6 +35,7 @@ report_clock_latency -include_internal_latency -digits 1 >> $reports/3_cts.clock
 # REPAIR
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+buffer_bare_inputs
 detailed_placement
 check_placement -verbose
 puts "repair: [expr {[clock seconds] - $start}] s"

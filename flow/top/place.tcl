@@ -2,8 +2,13 @@ source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/timing.tcl
 source $::env(FLOW_DIR)/common/scan_stitch.tcl
 source $::env(FLOW_DIR)/top/settings.tcl
+source $::env(FLOW_DIR)/top/ports.tcl
 
 load_stage 1_floorplan
+# The place-and-route tool's own settings, where the make include names a hook.
+if {[info exists ::env(PNR_HOOK)]} {
+  source $::env(PNR_HOOK)
+}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_dont_use $flow_dont_use
 
@@ -18,19 +23,6 @@ buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 if {$scan_en_held} {
   set_case_analysis 0 [get_ports scan_en]
 }
-# Setup repair may take out a buffer that it finds on a critical path, a port buffer too: the
-# sign-off run on T5 found dec_out_ready and rst_ring_n going straight into logic. The port buffers
-# are held by dont_touch; their output nets stay free for repair to buffer.
-set port_buffers {}
-foreach port [get_ports *] {
-  foreach cell [get_cells -quiet -of_objects [get_nets -quiet -of_objects $port]] {
-    if {[get_property $cell ref_name] eq "BUFx4_ASAP7_75t_R"} {
-      lappend port_buffers $cell
-    }
-  }
-}
-set_dont_touch $port_buffers
-puts "port buffers held: [llength $port_buffers]"
 
 # GLOBAL PLACEMENT
 set start [clock seconds]
@@ -50,6 +42,7 @@ repair_design
 # still have to spend; hold waits for the tree.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
+buffer_bare_inputs
 detailed_placement
 improve_placement
 check_placement -verbose
