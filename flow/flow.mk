@@ -61,30 +61,27 @@ partition-groute: $(PARTITION_DIR)/4_groute.odb
 partition-route: $(PARTITION_DIR)/final.def $(PARTITION_DIR)/final.gds
 partition-views: $(PARTITION_DIR)/$(PARTITION).lef
 
-$(PARTITION_DIR)/1_floorplan.odb: $(PARTITION_NETLIST) $(PARTITION_SDC) $(FLOW_DIR)/partition/floorplan.tcl \
-    $(FLOW_DIR)/partition/pdn.tcl $(FLOW_DIR)/partition/settings.tcl $(FLOW_DIR)/common/setup.tcl \
-    $(FLOW_DIR)/common/bands.tcl $(FLOW_DIR)/common/scan_swap.tcl
+$(PARTITION_DIR)/1_floorplan.odb: $(PARTITION_NETLIST) $(PARTITION_DIR)/1_floorplan.stamp
 	$(call run_stage,$(PARTITION_DIR),partition/floorplan.tcl,$(PARTITION_ENV) $(PLACE_ENV))
 
-$(PARTITION_DIR)/2_place.odb: $(PARTITION_DIR)/1_floorplan.odb $(FLOW_DIR)/partition/place.tcl $(FLOW_DIR)/common/scan_stitch.tcl
+$(PARTITION_DIR)/2_place.odb: $(PARTITION_DIR)/1_floorplan.odb $(PARTITION_DIR)/2_place.stamp
 	$(call run_stage,$(PARTITION_DIR),partition/place.tcl,$(PARTITION_ENV) $(PLACE_ENV))
 
-$(PARTITION_DIR)/3_cts.odb: $(PARTITION_DIR)/2_place.odb $(FLOW_DIR)/partition/cts.tcl $(FLOW_DIR)/common/clock.tcl \
-    $(FLOW_DIR)/common/flow_sdc.tcl
+$(PARTITION_DIR)/3_cts.odb: $(PARTITION_DIR)/2_place.odb $(PARTITION_DIR)/3_cts.stamp
 	$(call run_stage,$(PARTITION_DIR),partition/cts.tcl,$(PARTITION_ENV) $(TREE_ENV))
 
-$(PARTITION_DIR)/4_groute.odb: $(PARTITION_DIR)/3_cts.odb $(FLOW_DIR)/common/groute.tcl $(FLOW_DIR)/common/flow_sdc.tcl
+$(PARTITION_DIR)/4_groute.odb: $(PARTITION_DIR)/3_cts.odb $(PARTITION_DIR)/4_groute.stamp
 	$(call run_stage,$(PARTITION_DIR),common/groute.tcl,$(PARTITION_ENV) $(TREE_ENV))
 
-$(PARTITION_DIR)/5_route.odb: $(PARTITION_DIR)/4_groute.odb $(FLOW_DIR)/common/droute.tcl
+$(PARTITION_DIR)/5_route.odb: $(PARTITION_DIR)/4_groute.odb $(PARTITION_DIR)/5_route.stamp
 	$(call run_stage,$(PARTITION_DIR),common/droute.tcl,$(PARTITION_ENV) $(TREE_ENV))
 
-$(PARTITION_DIR)/final.odb: $(PARTITION_DIR)/5_route.odb $(FLOW_DIR)/common/final.tcl
+$(PARTITION_DIR)/final.odb: $(PARTITION_DIR)/5_route.odb $(PARTITION_DIR)/final.stamp
 	$(call run_stage,$(PARTITION_DIR),common/final.tcl,$(PARTITION_ENV) $(PLACE_ENV))
 
 $(PARTITION_DIR)/final.def $(PARTITION_DIR)/final.v $(PARTITION_DIR)/final.spef: $(PARTITION_DIR)/final.odb ;
 
-$(PARTITION_DIR)/final.gds: $(PARTITION_DIR)/final.def $(FLOW_DIR)/common/def2gds.py
+$(PARTITION_DIR)/final.gds: $(PARTITION_DIR)/final.def $(PARTITION_DIR)/gds.stamp
 	$(call stream_gds,$(PARTITION_DIR),$(PARTITION),,)
 
 # Views for the top, one corner a session, without the driving cell on the ports, from the routed
@@ -92,7 +89,7 @@ $(PARTITION_DIR)/final.gds: $(PARTITION_DIR)/final.def $(FLOW_DIR)/common/def2gd
 PARTITION_VIEW_STAGE ?= final
 VIEW_ENV = $(PARTITION_ENV) $(TREE_ENV) SDC_DRIVERS=0 VIEW_STAGE=$(PARTITION_VIEW_STAGE)
 
-$(PARTITION_DIR)/$(PARTITION).lef: $(PARTITION_DIR)/$(PARTITION_VIEW_STAGE).odb $(FLOW_DIR)/partition/views.tcl
+$(PARTITION_DIR)/$(PARTITION).lef: $(PARTITION_DIR)/$(PARTITION_VIEW_STAGE).odb $(PARTITION_DIR)/views.stamp
 	$(call run_stage,$(PARTITION_DIR),partition/views.tcl,$(VIEW_ENV) VIEW_CORNER=SS,_ss)
 	$(call run_stage,$(PARTITION_DIR),partition/views.tcl,$(VIEW_ENV) VIEW_CORNER=TT,_tt)
 	$(call run_stage,$(PARTITION_DIR),partition/views.tcl,$(VIEW_ENV) VIEW_CORNER=FF,_ff)
@@ -107,37 +104,61 @@ top-cts: $(TOP_DIR)/3_cts.odb
 top-groute: $(TOP_DIR)/4_groute.odb
 top-route: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds
 
-$(TOP_DIR)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC) $(PARTITION_DIR)/$(PARTITION).lef $(FLOW_DIR)/top/floorplan.tcl \
-    $(FLOW_DIR)/top/pdn.tcl $(FLOW_DIR)/top/settings.tcl $(FLOW_DIR)/common/setup.tcl \
-    $(FLOW_DIR)/common/bands.tcl $(FLOW_DIR)/common/scan_swap.tcl
+$(TOP_DIR)/1_floorplan.odb: $(TOP_NETLIST) $(PARTITION_DIR)/$(PARTITION).lef $(TOP_DIR)/1_floorplan.stamp
 	$(call run_stage,$(TOP_DIR),top/floorplan.tcl,$(TOP_ENV) $(PLACE_ENV))
 
-$(TOP_DIR)/2_place.odb: $(TOP_DIR)/1_floorplan.odb $(FLOW_DIR)/top/place.tcl $(FLOW_DIR)/top/ports.tcl $(PNR_HOOK) $(FLOW_DIR)/common/scan_stitch.tcl \
-    $(PARTITION_DIR)/scan_chains.rpt
+$(TOP_DIR)/2_place.odb: $(TOP_DIR)/1_floorplan.odb $(PARTITION_DIR)/scan_chains.rpt $(TOP_DIR)/2_place.stamp
 	$(call run_stage,$(TOP_DIR),top/place.tcl,$(TOP_ENV) $(PLACE_ENV))
 
-$(TOP_DIR)/3_cts.odb: $(TOP_DIR)/2_place.odb $(FLOW_DIR)/top/cts.tcl $(FLOW_DIR)/top/ports.tcl $(PNR_HOOK) $(FLOW_DIR)/common/clock.tcl \
-    $(FLOW_DIR)/common/flow_sdc.tcl
+$(TOP_DIR)/3_cts.odb: $(TOP_DIR)/2_place.odb $(TOP_DIR)/3_cts.stamp
 	$(call run_stage,$(TOP_DIR),top/cts.tcl,$(TOP_ENV) $(TREE_ENV))
 
-$(TOP_DIR)/4_groute.odb: $(TOP_DIR)/3_cts.odb $(FLOW_DIR)/common/groute.tcl $(FLOW_DIR)/common/flow_sdc.tcl
+$(TOP_DIR)/4_groute.odb: $(TOP_DIR)/3_cts.odb $(TOP_DIR)/4_groute.stamp
 	$(call run_stage,$(TOP_DIR),common/groute.tcl,$(TOP_ENV) $(TREE_ENV))
 
-$(TOP_DIR)/5_route.odb: $(TOP_DIR)/4_groute.odb $(FLOW_DIR)/common/droute.tcl
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/4_groute.odb $(TOP_DIR)/5_route.stamp
 	$(call run_stage,$(TOP_DIR),common/droute.tcl,$(TOP_ENV) $(TREE_ENV))
 
-$(TOP_DIR)/final.odb: $(TOP_DIR)/5_route.odb $(FLOW_DIR)/common/final.tcl
+$(TOP_DIR)/final.odb: $(TOP_DIR)/5_route.odb $(TOP_DIR)/final.stamp
 	$(call run_stage,$(TOP_DIR),common/final.tcl,$(TOP_ENV) $(PLACE_ENV))
 
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb ;
 
-$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(PARTITION_DIR)/final.gds $(FLOW_DIR)/common/def2gds.py
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(PARTITION_DIR)/final.gds $(TOP_DIR)/gds.stamp
 	$(call stream_gds,$(TOP_DIR),$(TOP),$(PARTITION_DIR)/$(PARTITION).lef,$(PARTITION_DIR)/final.gds)
 
 $(PARTITION_DIR)/scan_chains.rpt: $(PARTITION_DIR)/2_place.odb ;
 
 $(PARTITION_DIR)/%.def: $(PARTITION_DIR)/%.odb ;
 $(TOP_DIR)/%.def: $(TOP_DIR)/%.odb ;
+
+# STAGE STAMPS
+# A stage runs again when the content of what it reads changes, or when the stage before it has run
+# again; a change of date alone reruns nothing. Each stamp holds the hash of the stage's settings and
+# of every script, constraint and hook that a stage of its level can source, so a change to a shared
+# script reruns both levels.
+LEVEL_SOURCES_partition = $(PARTITION_SDC) $(sort $(wildcard $(FLOW_DIR)/common/*.tcl) $(wildcard $(FLOW_DIR)/partition/*.tcl)) $(PNR_HOOK)
+LEVEL_SOURCES_top = $(TOP_SDC) $(sort $(wildcard $(FLOW_DIR)/common/*.tcl) $(wildcard $(FLOW_DIR)/top/*.tcl)) $(PNR_HOOK)
+STAGE_ENV_1_floorplan = $(PLACE_ENV)
+STAGE_ENV_2_place = $(PLACE_ENV)
+STAGE_ENV_3_cts = $(TREE_ENV)
+STAGE_ENV_4_groute = $(TREE_ENV)
+STAGE_ENV_5_route = $(TREE_ENV)
+STAGE_ENV_final = $(PLACE_ENV)
+STAGES := 1_floorplan 2_place 3_cts 4_groute 5_route final
+
+$(addprefix $(PARTITION_DIR)/,$(addsuffix .stamp,$(STAGES))): $(PARTITION_DIR)/%.stamp: FORCE
+	@scripts/stamp.sh $@ -s "$(PARTITION_ENV) $(STAGE_ENV_$*)" $(LEVEL_SOURCES_partition)
+
+$(addprefix $(TOP_DIR)/,$(addsuffix .stamp,$(STAGES))): $(TOP_DIR)/%.stamp: FORCE
+	@scripts/stamp.sh $@ -s "$(TOP_ENV) $(STAGE_ENV_$*)" $(LEVEL_SOURCES_top)
+
+$(PARTITION_DIR)/views.stamp: FORCE
+	@scripts/stamp.sh $@ -s "$(VIEW_ENV)" $(LEVEL_SOURCES_partition)
+
+$(PARTITION_DIR)/gds.stamp $(TOP_DIR)/gds.stamp: FORCE
+	@scripts/stamp.sh $@ -s "$(KIT_GDS) $(KIT_LEFS)" $(FLOW_DIR)/common/def2gds.py
+
 
 # CHECKS AND PICTURES
 check-floorplan: $(PARTITION_DIR)/2_place.def $(TOP_DIR)/2_place.def
