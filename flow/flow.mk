@@ -148,13 +148,13 @@ STAGE_ENV_final = $(PLACE_ENV)
 STAGES := 1_floorplan 2_place 3_cts 4_groute 5_route final
 
 $(addprefix $(PARTITION_DIR)/,$(addsuffix .stamp,$(STAGES))): $(PARTITION_DIR)/%.stamp: FORCE
-	@scripts/stamp.sh $@ -s "$(PARTITION_ENV) $(STAGE_ENV_$*)" $(LEVEL_SOURCES_partition)
+	@scripts/stamp.sh $@ -s '$(PARTITION_ENV) $(STAGE_ENV_$*)' $(LEVEL_SOURCES_partition)
 
 $(addprefix $(TOP_DIR)/,$(addsuffix .stamp,$(STAGES))): $(TOP_DIR)/%.stamp: FORCE
-	@scripts/stamp.sh $@ -s "$(TOP_ENV) $(STAGE_ENV_$*)" $(LEVEL_SOURCES_top)
+	@scripts/stamp.sh $@ -s '$(TOP_ENV) $(STAGE_ENV_$*)' $(LEVEL_SOURCES_top)
 
 $(PARTITION_DIR)/views.stamp: FORCE
-	@scripts/stamp.sh $@ -s "$(VIEW_ENV)" $(LEVEL_SOURCES_partition)
+	@scripts/stamp.sh $@ -s '$(VIEW_ENV)' $(LEVEL_SOURCES_partition)
 
 $(PARTITION_DIR)/gds.stamp $(TOP_DIR)/gds.stamp: FORCE
 	@scripts/stamp.sh $@ -s "$(KIT_GDS) $(KIT_LEFS)" $(FLOW_DIR)/common/def2gds.py
