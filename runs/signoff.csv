@@ -1,0 +1,17 @@
+name,figure,value
+fec_partition,bench_frame_interval_cycles,2731
+fec_partition,bench_frame_latency_cycles,18715
+fec_partition,bench_ring_latency_max_cycles,7
+fec_partition,cell_area_um2,16194.8
+fec_partition,core_area_um2,33760.3
+fec_partition,die_area_um2,33760.3
+fec_partition,excepted_endpoints,49160
+fec_partition,exceptions,5
+fec_partition,hold_slack_ns,0.011313
+fec_partition,max_delays_ns,10.8696
+fec_partition,period_ns,0.8696
+fec_partition,power_mw,103.888
+fec_partition,setup_slack_ns,0.051635
+fec_partition,synth_cells,87472
+fec_partition,timed_endpoints,122948
+fec_partition,wire_length_um,546049
