@@ -190,4 +190,53 @@ dash means the run did not reach or measure that figure.
      - 0
      - 2,018 own cells
      - ``signoff_top.rst``
-
+   * - R6
+     - partition, new build folder
+     - routed
+     - +44.3
+     - 0
+     - +28.3 / +12.5
+     - 0
+     - 0
+     - 20,515 (cells and SRAMs)
+     - ``routing.rst``
+   * - T6
+     - top, 20 um mesh, port buffers dont_touch
+     - routed
+     - -10.6
+     - -10.6
+     - +46.7 / +20.5
+     - 0
+     - 0
+     - -
+     - ``routing.rst``
+   * - T7
+     - top, no buffer removal or remapping, bare inputs buffered
+     - routed
+     - -15.4
+     - -15.8
+     - -
+     - 0
+     - 0
+     - -
+     - ``routing.rst``
+   * - T8
+     - top, the tool hook
+     - routed
+     - +6.3 (sign-off +4.8)
+     - 0
+     - +46.4 / +22.6
+     - 0
+     - 0
+     - 205,112 (core, partitions included)
+     - ``routing.rst``
+   * - SP2
+     - partition, whole sign-off on R6
+     - signed off: FAIL (2 stale pending rows)
+     - +51.6
+     - 0
+     - +28.9 / +11.3, both modes
+     - -
+     - 0
+     - 16,195 cells, 4,213 SRAMs
+     - ``signoff_partition.rst``

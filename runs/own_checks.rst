@@ -10,7 +10,37 @@ fails on a miss and also when it cannot run (a missing file, a session or
 simulation that exits early or times out, a report line it cannot read).
 Results go to ``build/own_checks/``.
 
-The figures below come from one run of ``make own-checks`` (4 min 21 s in
+Latest run: R6 and T8
+---------------------
+
+``make own-checks`` on the routed build of R6 (partition) and T8 (top), from
+commit ``94b537a``, took 3 min 31 s; all five passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+   * - ``flat-timing``
+     - PASS. Flat at SS: setup +30.3 ps (func), +4,103.7 ps (shift), hold
+       +28.3 ps; at FF: setup +185.4 ps, hold +12.5 ps. The top alone on the
+       partition's views: setup +1.5 ps at SS (func), hold +46.4 / +22.5 ps
+   * - ``scan-shift``
+     - PASS. Partition chains of 3,028 to 3,029 flops and 122; top chains of
+       18,515 to 18,522 and 1,097; 128 of 128 bits through each
+   * - ``reset-four-state``
+     - PASS, 4 runs (each level from all-X and after a random shift)
+   * - ``slvt-share``
+     - PASS. Partition 8,866 of 101,263 cells (8.8%), top 880 of 13,901
+       (6.3%)
+   * - ``port-skew``
+     - PASS. Worst port register 13.1 ps off the mean arrival (top, SS,
+       ``clk_core``, window 43.5 ps)
+
+First run: R3 and T5
+--------------------
+
+The rest of this record describes the first run (4 min 21 s in
 all) on the routed build of 2026-12-21, with the partition's ``final.v``,
 ``final.spef`` and views written at 07:56 and the top's at 07:58. The
 Makefile did not include ``scripts/checks.mk`` yet, so the run was

@@ -450,3 +450,107 @@ then judged by ``signoff run ... --only electrical,slack``:
      - +43.9 / +18.7
      - 0
      - not run
+
+R6 and T6 to T8: new build folder, top port buffers and the 20 um mesh
+-----------------------------------------------------------------------
+
+The build folder was empty at the start of this round, so both levels were
+built again from ``6f01e3a`` (RTL: the top's checks wait for the raw reset
+port; no gate changes). R6, the partition, came out with the figures of R5
+to the tenth of a picosecond (setup +44.3 ps, hold +28.3 / +12.5 ps, no
+router marker), and synthesis gave the same cell counts at both levels.
+
+The top's sign-off run ST1 on T5 had left two misses in the top's layout:
+static drop over u_partition_1 (2.87%, limit 2%) and two inputs
+(``dec_out_ready``, ``rst_ring_n``) with no port buffer. The runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - placed WNS (ps)
+     - routed WNS (ps)
+     - worst routed path
+     - bare inputs
+   * - T6
+     - M8 and M9 at 20 um; port buffers set dont_touch
+     - -57.3
+     - -10.6
+     - ``u_partition_3/scan_out[0]`` to ``scan_out[0]``
+     - not checked
+   * - trial
+     - as T6, no buffer removal in setup repair instead of dont_touch
+     - -58.0
+     - -20.2
+     - ``scan_out[7]``
+     - 2 (sign-off ``electrical``)
+   * - trial
+     - as the one above with the mesh at 40 um
+     - -43.5
+     - -6.2
+     - ``scan_out``
+     - -
+   * - trial
+     - as the first trial, no remapping either; inputs left bare get a
+       buffer before global placement
+     - -59.2
+     - -25.8
+     - ``scan_out[7]``
+     - 2 in the saved placement (none were bare before it)
+   * - T7
+     - as the trial above, the bare inputs buffered after repair instead
+     - -58.5
+     - -15.4
+     - ``scan_out[7]``
+     - 4 buffered by the pass
+   * - T8
+     - the tool's own settings in ``tools/pnr_hook.tcl``: ports keep their
+       buffers, repair may spend area on slack; no other repair option
+     - +21.2
+     - +6.3
+     - ``dec_out_ready`` to ``u_collector.dec_out_data[15]``
+     - none
+
+A trial of T6's flow on the RTL before ``6f01e3a`` gave T6's figures to the
+tenth, as the synthesized netlist is the same. The trial at 40 um shows that
+the mesh pitch moves the placement too, though no signal uses M8 or M9.
+
+The top's setup misses in T6 and T7 are all scan ports: the chain ends leave
+u_partition_3's spine edge, whose view puts 343 to 424 ps from its clock pin
+to ``scan_out``, and cross about 250 um of channel to the south pins; the
+chain heads cross the same distance from ``scan_in`` to the spine's
+registers, which sit about 70 ps earlier on the tree than the mean arrival
+that the port budgets count from. Placement repair reported that further
+steps cost more area than they gained (RSZ-9933) while the top's own cells
+use a small share of its area; pricing slack higher (T8) closed these paths
+and left ``dec_out_ready`` as the worst.
+
+``signoff run signoff/karpathos_fec.toml --only slack,electrical,ir`` on T8:
+slack and electrical pass (setup +4.8 ps at SS in ``func``, hold +20.8 ps
+at FF; shift +4,229.8 ps setup). Its drop of 0.25% is not a figure of the
+top: it counted 2.1 mW, because the partition's own run, whose power each
+instance takes by default, was in progress and had no report yet. The
+drop comes from the whole run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - setup WNS func SS (ps)
+     - hold SS / FF (ps)
+     - router DRC
+     - utilization
+   * - R6
+     - partition
+     - +44.3
+     - +28.3 / +12.5
+     - 0
+     - 61% (20,515 um2 of cells and SRAMs)
+   * - T8
+     - top
+     - +6.3 (sign-off: +4.8)
+     - +46.4 / +22.6 (sign-off: +46.0 / +20.8)
+     - 0
+     - 87% of the core as the flow counts it, the partitions included

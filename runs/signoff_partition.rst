@@ -1,6 +1,63 @@
 Whole sign-off run of the partition
 ===================================
 
+SP2: whole run on R6
+--------------------
+
+``signoff run signoff/fec_partition.toml -j 4 --record`` read routing run R6
+(``runs/routing.rst``), built from commit ``6f01e3a``, with the RTL and bench
+of that commit. It took 128 minutes (14:29 end, 2026-12-21). The verdict was
+SIGNOFF FAIL with 26 checks passed and two failed, both only on rows of
+``signoff/pending`` that the run itself showed to be stale:
+
+.. code-block:: text
+
+   FAIL  gatesim      18 of 19 items passed, 6695 s
+         fail pending/*: nothing fails under the pending row fec_partition:gatesim: remove the row
+   FAIL  record       0 of 1 items passed, 0 s
+         fail pending/*: nothing fails under the pending row fec_partition:record: remove the row
+   SIGNOFF FAIL fec_partition (not signed off): 26 passed; failed: gatesim, record;
+         not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Both rows were removed, and the run's figures stand in ``runs/signoff.csv``.
+Gate-level simulation passes all nine bench runs on the synthesized and on
+the routed netlist from three random starts and from all ones, since the
+top's checks wait for the raw reset port. The repeat of the whole run that
+would turn the verdict into a pass is listed in the README as open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SP2 (R6)
+   * - setup slack, func, SS / TT / FF
+     - +51.6 / +258.4 / +296.2 ps
+   * - hold slack, func and shift, SS / TT / FF
+     - +28.9 / +19.2 / +11.3 ps
+   * - setup slack, shift, SS
+     - +4,746.4 ps
+   * - clock latency, skew, slew
+     - 249.7 ps, 29.2 ps, 51.5 ps; port registers within 19.1 ps
+   * - static IR drop
+     - 6.73 mV, 0.961% (limit 1%)
+   * - power on the workload
+     - 103.9 mW, of which 37.3 mW the SRAMs
+   * - DRC
+     - 0 markers in judged rules (34,838 in the rules that stock blocks break)
+   * - router violations, LVS
+     - 0; LVS passed (SRAMs as black boxes)
+   * - coverage
+     - 99.4% of lines, 98.4% of branches
+   * - mutants
+     - 96.7% caught (29 of 30), 90.0% in control logic (18 of 20)
+   * - cells
+     - 87,472 synthesized, 101,263 placed; utilization 60.8%
+   * - endpoints
+     - 122,948 timed, 49,160 under 5 exceptions
+
+SP1: first whole run on R3
+--------------------------
+
 The first whole run of ``signoff run signoff/fec_partition.toml -j 4`` read
 routing run R3 (``runs/routing.rst``) and the RTL and bench of commit
 ``a0de1eb``'s parent line (the RTL unchanged since ``e9acc78``). It took
