@@ -456,3 +456,16 @@ location after the first placement. At the top the chains run through the
 top's own segment and then the partitions in ring order. ``scan_en``,
 ``scan_in``, ``scan_out`` and the clocks are not registered at the partition
 boundary; ``scan_en`` is a buffered tree.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``6f01e3a``. The freeze follows the routed
+timing and congestion reports of both levels (``runs/routing.rst``), the
+partition's whole sign-off runs SP1 and SP2 and the top's sign-off runs ST1
+and ST2, which left out DRC (``runs/signoff_partition.rst``,
+``runs/signoff_top.rst``): none of them calls for a change to the RTL. The
+last change before the freeze touched the top's assertions alone; no
+register or gate changed since ``e9acc78``. From the freeze on, a change
+under ``rtl/`` needs a reason from a report, a review finding or a failing
+test, named in its commit message.

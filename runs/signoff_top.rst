@@ -1,6 +1,69 @@
 Sign-off run of the top
 =======================
 
+ST2: every check but DRC on T8
+------------------------------
+
+``signoff run signoff/karpathos_fec.toml --only <every check but drc> -j 8
+--record --out build/signoff/karpathos_fec.nodrc`` read routing run T8 and
+the partition of R6 (views, GDS and its whole run SP2), from commit
+``94b537a``. It took 31 minutes. The run is no sign-off, as ``--only`` makes
+it. Its verdict:
+
+.. code-block:: text
+
+   FAIL  ir           2 of 3 items passed, 1818 s
+         fail pending/*: nothing fails under the pending row karpathos_fec:ir: remove the row
+   OPEN  levels       0 of 1 items passed, 0 s
+         fail fec_partition: build/signoff/fec_partition/report.json says FAIL
+   FAIL  record       0 of 1 items passed, 0 s
+         fail pending/*: nothing fails under the pending row karpathos_fec:record: remove the row
+   SIGNOFF FAIL karpathos_fec (not signed off): 26 passed; failed: ir, record; open: levels;
+         not applicable: frozen, antenna, rebuilt, faults; not run: drc
+
+The drop is now under the top's limit, so the ``ir`` row went, and so did
+``record`` once the run had written the top's figures to
+``runs/signoff.csv``. ``levels`` stays open until the partition has a
+passing whole run, and ``drc`` was not run (``signoff/pending``). Every
+other check passed, among them ``slack``, ``electrical`` (each port has its
+buffer), ``gatesim`` (18 of 18), ``lvs``, ``routing``, ``coverage`` and
+``mutants``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ST2 (T8)
+   * - setup slack, func, SS / TT / FF
+     - +4.8 / +119.9 / +181.7 ps
+   * - hold slack, func and shift, SS / TT / FF
+     - +46.0 / +31.4 / +20.8 ps
+   * - setup slack, shift, SS
+     - +4,229.8 ps
+   * - clock latency, skew, slew (``clk_core``, SS)
+     - 517.6 ps, 24.1 ps, 27.8 ps; port registers within 13.9 ps
+   * - static IR drop
+     - 10.96 mV, 1.57% (limit 2%), with 23 supply pin shapes on M9 a net
+   * - power on the workload
+     - 625.4 mW, of which 623.3 mW the six partitions (each its own run's)
+   * - router violations, LVS
+     - 0; LVS passed
+   * - DRC
+     - not run
+   * - coverage
+     - 99.6% of lines, 98.8% of branches
+   * - mutants
+     - 90.0% caught (27 of 30), 85.0% in control logic (17 of 20); the
+       survivors are those of ``runs/coverage_mutants.rst``
+   * - cells
+     - 6,356 synthesized, 13,901 placed; 529,490 in all levels;
+       utilization 86.8% with the partitions
+   * - endpoints
+     - 17,171 timed, 6,538 under 11 exceptions
+
+ST1: every check but DRC, coverage and mutants on T5
+----------------------------------------------------
+
 The top was judged by ``signoff run signoff/karpathos_fec.toml -j 4`` with
 every check of a whole run but ``drc``, ``coverage`` and ``mutants``, on
 routing run T5 (``runs/routing.rst``) and the partition views of R3. The DRC
