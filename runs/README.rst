@@ -240,3 +240,13 @@ dash means the run did not reach or measure that figure.
      - 0
      - 16,195 cells, 4,213 SRAMs
      - ``signoff_partition.rst``
+   * - ST2
+     - top, every check but DRC on T8
+     - no sign-off (``--only``): 26 passed, 2 stale pending rows, levels open
+     - +4.8
+     - 0
+     - +46.0 / +20.8, both modes
+     - -
+     - 0
+     - 2,095 own cells
+     - ``signoff_top.rst``
