@@ -238,7 +238,7 @@ dash means the run did not reach or measure that figure.
      - +28.9 / +11.3, both modes
      - -
      - 0
-     - 16,195 cells, 4,213 SRAMs
+     - 16,195 (cells), 4,213 (SRAMs)
      - ``signoff_partition.rst``
    * - ST2
      - top, every check but DRC on T8
@@ -248,5 +248,5 @@ dash means the run did not reach or measure that figure.
      - +46.0 / +20.8, both modes
      - -
      - 0
-     - 2,095 own cells
+     - 2,095 (own cells)
      - ``signoff_top.rst``
