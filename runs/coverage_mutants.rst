@@ -179,6 +179,12 @@ exercised.
 Survivors left
 --------------
 
+The whole partition run SP2 and the top run ST2 (``runs/signoff_partition.rst``,
+``runs/signoff_top.rst``) drew the same mutants and left the same survivors:
+partition 9, 92 and 104 (29 of 30, 18 of 20 in control logic); top 9, 17,
+28, 91, 94 and 100 (27 of 30, 17 of 20). None has a better test yet; each
+stays listed here.
+
 .. list-table::
    :header-rows: 1
 
