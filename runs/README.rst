@@ -250,3 +250,13 @@ dash means the run did not reach or measure that figure.
      - 0
      - 2,095 (own cells)
      - ``signoff_top.rst``
+   * - SP3
+     - partition, whole sign-off on R6
+     - SIGNOFF PASS (27 checks)
+     - +51.6
+     - 0
+     - +28.9 / +11.3, both modes
+     - -
+     - 0
+     - 16,195 (cells), 4,213 (SRAMs)
+     - ``signoff_partition.rst``

@@ -1,6 +1,22 @@
 Whole sign-off run of the partition
 ===================================
 
+SP3: SIGNOFF PASS on R6
+-----------------------
+
+With the two stale rows gone, ``signoff run signoff/fec_partition.toml -j 8
+--record`` was repeated on the same layout (R6) and commit line. It took 68
+minutes and ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS fec_partition: 27 passed; not applicable: frozen, antenna, rebuilt,
+         levels, goals, faults, record
+
+Its figures equal those of SP2 below (the run line prints setup +51.635 ps,
+hold +11.313 ps, 103.89 mW, 87,472 synthesized cells and 122,948 timed
+endpoints for both), and ``runs/signoff.csv`` holds them.
+
 SP2: whole run on R6
 --------------------
 
