@@ -260,3 +260,13 @@ dash means the run did not reach or measure that figure.
      - 0
      - 16,195 (cells), 4,213 (SRAMs)
      - ``signoff_partition.rst``
+   * - ST3
+     - top, whole sign-off on T8
+     - SIGNOFF PASS (29 checks)
+     - +4.8
+     - 0
+     - +46.0 / +20.8, both modes
+     - -
+     - 0
+     - 2,095 (own cells)
+     - ``signoff_top.rst``

@@ -1,6 +1,19 @@
 Sign-off run of the top
 =======================
 
+ST3: whole run on T8
+--------------------
+
+Once the partition had passed (SP3), ``signoff/pending`` was emptied and
+``signoff run signoff/karpathos_fec.toml -j 12 --record`` was run whole on
+the same layouts (T8 on R6), DRC included. It took 70 minutes and ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS karpathos_fec: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+DRC: 0 markers in judged rules on the 489 of the die's 2,444 windows that the deck draws (267,090 markers lie in the 14 rules that stock blocks break too, not judged); router violations 0, LVS passed. The other figures equal those of ST2 below, from the same layout.
+
 ST2: every check but DRC on T8
 ------------------------------
 
