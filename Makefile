@@ -23,6 +23,10 @@ UNITS_karpathos_fec := top_reset top_llr_input top_distributor top_spine top_col
 include tools/tools.mk
 -include flow/flow.mk
 -include scripts/checks.mk
+-include scripts/signoff.mk
+-include scripts/handoff.mk
+-include scripts/ci.mk
+-include eco/eco.mk
 
 # Files that the physical flow writes for each level. flow/flow.mk may name others.
 EARLY_fec_partition ?= $(BUILD)/fec_partition/2_place.def
@@ -32,10 +36,6 @@ EQ_NETLIST_karpathos_fec ?= $(BUILD)/karpathos_fec/final.v
 FINAL_fec_partition ?= $(addprefix $(BUILD)/fec_partition/,final.def final.gds)
 FINAL_karpathos_fec ?= $(addprefix $(BUILD)/karpathos_fec/,final.def final.gds)
 VIEWS_fec_partition ?= $(addprefix $(BUILD)/fec_partition/,fec_partition.lef fec_partition_ss.lib fec_partition_tt.lib fec_partition_ff.lib)
-HANDOFF_fec_partition ?= $(addprefix $(BUILD)/fec_partition/,final.gds final.v final.spef) $(VIEWS_fec_partition)
-HANDOFF_karpathos_fec ?= $(addprefix $(BUILD)/karpathos_fec/,final.gds final.v final.spef)
-CI_FLOW_TARGETS ?= partition-route top-route check-routed flow-gate
-CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
 SIGNOFF_SCRIPTS ?= check-floorplan own-checks
 
 .PHONY: flow-gate $(addprefix flow-gate-,$(LEVELS))
@@ -46,13 +46,6 @@ SIGNOFF_SCRIPTS ?= check-floorplan own-checks
 
 all: synth handoff
 
-# CI
-CI_STEPS = signoff-ci model-test unit synth $(CI_FLOW_TARGETS) early equivalence
-
-# Every step runs, so that one failure does not hide the others, and the run ends with a count.
-ci:
-	@scripts/ci_steps.sh $(CI_STEPS)
-
 # A routed level must have no router violation, negative slack, unconstrained endpoint,
 # unmatched name, unconnected supply pin, unrouted net or illegal macro that signoff/pending
 # does not list.
@@ -60,11 +53,6 @@ flow-gate: $(addprefix flow-gate-,$(LEVELS))
 
 $(addprefix flow-gate-,$(LEVELS)): flow-gate-%: $(BUILD)/%/final.def
 	$(PYTHON) scripts/flow_gate.py $* --build build --platform $(ASAP7_DIR) --sdc $(SDC_$*)
-
-signoff-ci: $(addprefix signoff-ci-,$(LEVELS))
-
-$(addprefix signoff-ci-,$(LEVELS)): signoff-ci-%:
-	$(SIGNOFF) run signoff/$*.toml --only $(CI_SIGNOFF_CHECKS) --out build/signoff/$*.ci
 
 # MODEL AND BENCHES
 model:
@@ -117,15 +105,6 @@ $(addprefix early-,$(LEVELS)): early-%: $$(EARLY_$$*)
 	$(SIGNOFF) run signoff/$*.toml --early $(EARLY_$*) -j $(SIGNOFF_JOBS) --out build/signoff/$*.early
 
 # SIGN-OFF
-# The partition passes first, because the top judges it as a hardened block.
-# The project's own checks run beside the command.
-signoff: $(addprefix signoff-,$(LEVELS)) $(SIGNOFF_SCRIPTS)
-
-signoff-fec_partition: $(BUILD)/fec_partition/synth.v $(FINAL_fec_partition)
-	$(SIGNOFF) run signoff/fec_partition.toml -j $(SIGNOFF_JOBS)
-
-signoff-karpathos_fec: signoff-fec_partition $(BUILD)/karpathos_fec/synth.v $(FINAL_karpathos_fec) $(VIEWS_fec_partition)
-	$(SIGNOFF) run signoff/karpathos_fec.toml -j $(SIGNOFF_JOBS)
 
 # EQUIVALENCE
 # The last netlist of the flow against the RTL, with scan held off.
@@ -133,14 +112,6 @@ equivalence: $(addprefix equivalence-,$(LEVELS))
 
 $(addprefix equivalence-,$(LEVELS)): equivalence-%: $(BUILD)/%/synth.v $$(EQ_NETLIST_$$*)
 	$(call equivalence,$*,$(EQ_NETLIST_$*),$(BOXES_$*),$(SCAN_PINS_$*))
-
-# HAND-OFF VIEWS
-# GDS, LEF, Liberty, netlist and SPEF come from the physical flow; the SDC from constraints/.
-handoff: $(addprefix handoff-,$(LEVELS))
-
-$(addprefix handoff-,$(LEVELS)): handoff-%: $$(HANDOFF_$$*)
-	mkdir -p build/handoff/$*
-	cp $(HANDOFF_$*) $(SDC_$*) build/handoff/$*/
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS) signoff handoff)
