@@ -131,7 +131,11 @@ Power grid
 
 The M6 straps cover 0.544 x 2 / 9.6 = 11% of the layer against the kit's
 default of 0.288 x 2 / 5.4 = 11%, so the reserved third costs no metal in the
-grid. The IR drop against the 1% share of the partition has not been run yet.
+grid. The static drop is held to the partition's share of 1.1% of the 3% per
+rail, and the top takes the other 1.9%. Sign-off run SP3 measured 0.961% in
+the partition at 1.15 GHz. The extra 0.1% over a 1% share is kept for the
+1.2 GHz revision, whose faster clock and ECO cells raise the partition's
+current while its grid stays as frozen here.
 
 Top
 ---
@@ -200,6 +204,9 @@ M7.
      - mesh, supply pins on M9
      - 1.6 um
      - 20 um
+
+The top's static drop is held to its share of 1.9% of the 3% per rail (1.57%
+in sign-off run ST3 with the 20 um mesh).
 
 M7 drops onto the partitions' M6 straps through a macro grid. The M6 to M7 vias
 use a cut pitch of 0.34 by 0.08 um and the M8 to M9 vias 0.114 um, because the

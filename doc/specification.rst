@@ -410,8 +410,12 @@ signals on M1 to M6 and carries its grid on M1 and M2 rails, M5 straps and M6
 straps between the bands, with its supply pins on M6. The top routes signals
 up to M7, drops M7 straps onto the partitions' M6 straps, and builds an M8 and
 M9 mesh fed at the chip's bumps (VDD and VSS alternating on a 20 um grid). The
-static IR drop limit of 3% per rail is shared out as 1% inside a partition and
-2% in the top, with 3 mW for each SRAM macro. The sizes derived from the
+static IR drop limit of 3% per rail is shared out as 1.1% inside a partition
+and 1.9% in the top, with 3 mW for each SRAM macro. The partition's share is
+a little over a third because its grid is frozen with the base revision, while
+its drop rises with the 1.2 GHz clock and the cells that the ECO adds (0.961%
+at 1.15 GHz in sign-off run SP3). The top measured 1.57% in run ST3, so 1.9%
+still leaves it room. The sizes derived from the
 synthesized netlist are in ``floorplan.rst``.
 
 Clocks, resets and scan
