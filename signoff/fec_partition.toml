@@ -1,13 +1,9 @@
-include = "signoff/fec_partition.limits.toml"
+include = ["signoff/fec_partition.limits.toml", "signoff/fec_partition_$revision.toml"]
 design = "designs/fec_partition.json"
 
+# The revision file holds the layout, the core period and, for the ECO, its frozen start and target.
 [vars]
-core_period_ps = "869.6"
-
-[files]
-synth = "build/fec_partition/synth.v"
-def = "build/fec_partition/final.def"
-gds = "build/fec_partition/final.gds"
+revision = "base"
 
 # MODES
 [[mode]]

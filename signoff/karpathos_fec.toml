@@ -1,13 +1,10 @@
-include = "signoff/karpathos_fec.limits.toml"
+include = ["signoff/karpathos_fec.limits.toml", "signoff/karpathos_fec_$revision.toml"]
 design = "designs/karpathos_fec.json"
 
+# The revision file holds the layout, the core period, the partition's views and, for the ECO, its
+# frozen start and target.
 [vars]
-core_period_ps = "869.6"
-
-[files]
-synth = "build/karpathos_fec/synth.v"
-def = "build/karpathos_fec/final.def"
-gds = "build/karpathos_fec/final.gds"
+revision = "base"
 
 # MODES
 [[mode]]
@@ -23,12 +20,6 @@ vars = { SDC_MODE = "shift" }
 # MACROS
 [[macro]]
 name = "fakeram_256x64"
-
-[[macro]]
-name = "fec_partition"
-lef = "build/fec_partition/fec_partition.lef"
-gds = "build/fec_partition/final.gds"
-lib = { slow = "build/fec_partition/fec_partition_ss.lib", typical = "build/fec_partition/fec_partition_tt.lib", fast = "build/fec_partition/fec_partition_ff.lib" }
 
 # SCAN
 [[inserted]]

@@ -1,0 +1,30 @@
+name = "karpathos_fec-eco"
+
+[vars]
+core_period_ps = "833.3"
+
+# The ECO rounds edit a copy of the base's routed database, so the netlist of synthesis stays the
+# reference.
+[files]
+synth = "build/karpathos_fec/synth.v"
+def = "build/karpathos_fec_eco/final.def"
+gds = "build/karpathos_fec_eco/final.gds"
+
+# The partition's own ECO, judged by its own run at 833.3 ps.
+[[macro]]
+name = "fec_partition"
+lef = "build/fec_partition_eco/fec_partition.lef"
+gds = "build/fec_partition_eco/final.gds"
+lib = { slow = "build/fec_partition_eco/fec_partition_ss.lib", typical = "build/fec_partition_eco/fec_partition_tt.lib", fast = "build/fec_partition_eco/fec_partition_ff.lib" }
+report = "build/signoff/fec_partition-eco/report.json"
+
+# FROZEN DESIGN
+[frozen]
+start = "build/karpathos_fec/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
+reason = "the 1.2 GHz revision is a timing ECO on the routed base: RTL, floorplan, macros, pins, power grid and clock tree structure are frozen, and the rounds may only resize, swap threshold voltage and add buffers"
+
+# TARGET
+[[goal]]
+figure = "period_ns"
+max = 0.8333
