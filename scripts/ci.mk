@@ -1,13 +1,40 @@
 # CI
-CI_FLOW_TARGETS ?= partition-route top-route check-routed flow-gate
+# Steps run side by side within CI_THREADS cores. Each entry of CI_PLAN is STEP/THREADS/NEEDS,
+# with the threads that its make call is pinned to and the steps that build the files it reads.
+# A step starts once those have finished, so no two make calls build the same file.
+CI_THREADS := 14
+CI_SYNTH_THREADS := 4
+CI_PNR_THREADS := 4
+CI_EQCHECK_THREADS := 4
+CI_SIGNOFF_JOBS := 4
+CI_EARLY_JOBS := 2
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
-CI_STEPS = signoff-ci model-test unit synth $(CI_FLOW_TARGETS) early equivalence
+CI_PINS = SYNTH_THREADS=$(CI_SYNTH_THREADS) PNR_THREADS=$(CI_PNR_THREADS) \
+  EQCHECK_THREADS=$(CI_EQCHECK_THREADS) SIGNOFF_JOBS=$(CI_EARLY_JOBS)
+
+# The unit benches build the core with four compile jobs.
+CI_PLAN = \
+  signoff-ci-fec_partition/$(CI_SIGNOFF_JOBS) \
+  signoff-ci-karpathos_fec/$(CI_SIGNOFF_JOBS) \
+  synth/$(CI_SYNTH_THREADS) \
+  partition-route/$(CI_PNR_THREADS)/synth \
+  top-route/$(CI_PNR_THREADS)/partition-route \
+  early-fec_partition/$(CI_EARLY_JOBS)/partition-route \
+  flow-gate-fec_partition/1/partition-route \
+  equivalence-fec_partition/$(CI_EQCHECK_THREADS)/partition-route \
+  check-routed/1/top-route \
+  flow-gate-karpathos_fec/1/top-route \
+  early-karpathos_fec/$(CI_EARLY_JOBS)/top-route \
+  equivalence-karpathos_fec/$(CI_EQCHECK_THREADS)/top-route \
+  model-test/1 \
+  unit/4
 
 # Every step runs, so that one failure does not hide the others, and the run ends with a count.
 ci:
-	@scripts/ci_steps.sh $(CI_STEPS)
+	@$(PYTHON) scripts/ci_steps.py --threads $(CI_THREADS) --logs build/ci \
+	  --make "make -j1 --no-print-directory $(CI_PINS)" $(CI_PLAN)
 
 signoff-ci: $(addprefix signoff-ci-,$(LEVELS))
 
 $(addprefix signoff-ci-,$(LEVELS)): signoff-ci-%:
-	$(SIGNOFF) run signoff/$*.toml --only $(CI_SIGNOFF_CHECKS) --out build/signoff/$*.ci
+	$(SIGNOFF) run signoff/$*.toml --only $(CI_SIGNOFF_CHECKS) -j $(CI_SIGNOFF_JOBS) --out build/signoff/$*.ci
