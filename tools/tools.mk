@@ -62,21 +62,28 @@ export FOUR_STATE_SIM
 # scan outputs are taken off both sides, and block scan inputs that the flow
 # stitched are put back on the nets of the RTL.
 define equivalence
+$(call equivalence_in,$(1),$(2),$(3),$(4),build/$(1)/eqcheck)
+endef
+
+# $(call equivalence_in,TOP,NETLIST,black boxes,scan pins,WORKING FOLDER)
+# The same proof in a folder of its own, for the netlists of the ECO rounds. The
+# hints are those of the level's synthesis of the frozen RTL.
+define equivalence_in
 	@test -f $(2) || { echo "equivalence: $(2) is missing" >&2; exit 1; }
 	@test -d build/$(1)/stages || { echo "equivalence: build/$(1)/stages is missing, run make synth" >&2; exit 1; }
 	@echo "equivalence: $(2) against the RTL of $(1)"
-	@rm -rf build/$(1)/eqcheck
-	@mkdir -p build/$(1)/eqcheck/in
+	@rm -rf $(5)
+	@mkdir -p $(5)/in
 	@$(GATESYN) ref --top $(1) $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix --blackbox ,$(3)) \
-	  --remove-port scan_out -o build/$(1)/eqcheck/in/ref.v --findings build/$(1)/eqcheck/in/findings.txt \
-	  $(RTL_FILES) > build/$(1)/eqcheck/ref.log 2>&1 || { tail -20 build/$(1)/eqcheck/ref.log; exit 1; }
+	  --remove-port scan_out -o $(5)/in/ref.v --findings $(5)/in/findings.txt \
+	  $(RTL_FILES) > $(5)/ref.log 2>&1 || { tail -20 $(5)/ref.log; exit 1; }
 	@$(PYTHON) scripts/remove_scan.py --top $(1) --port scan_out $(addprefix --connect ,$(4)) \
-	  $(2) build/$(1)/eqcheck/in/net.v
-	@cp -r build/$(1)/stages build/$(1)/eqcheck/in/stages
+	  $(2) $(5)/in/net.v
+	@cp -r build/$(1)/stages $(5)/in/stages
 	@golden_x=free; \
-	if grep -qE '^(x|undriven|full_case|parallel_case)[[:space:]]' build/$(1)/eqcheck/in/findings.txt; then golden_x=dont_care; fi; \
+	if grep -qE '^(x|undriven|full_case|parallel_case)[[:space:]]' $(5)/in/findings.txt; then golden_x=dont_care; fi; \
 	sed -e "s|@TOP@|$(1)|" -e "s|@GOLDEN_X@|$$golden_x|" -e "s|@WALL@|$(EQCHECK_WALL_S)|" -e "s|@THREADS@|$(EQCHECK_THREADS)|" \
-	  -e "s|@LIBS@|$(foreach lib,$(SYNTH_LIBS),'$(lib)',)|" -e "s|,\]|]|" tools/equivalence_job.yaml > build/$(1)/eqcheck/job.yaml
-	@cd "$$(cd build/$(1)/eqcheck && pwd -P)" && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
+	  -e "s|@LIBS@|$(foreach lib,$(SYNTH_LIBS),'$(lib)',)|" -e "s|,\]|]|" tools/equivalence_job.yaml > $(5)/job.yaml
+	@cd "$$(cd $(5) && pwd -P)" && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
 	status=$$?; grep -E 'Verdict' eqcheck.out || tail -5 eqcheck.out; exit $$status
 endef
