@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Pin order of a hard block, read from its LEF abstract and written as a table in reStructuredText."""
-
 import argparse
 import difflib
 import re
@@ -105,7 +103,7 @@ def simple_table(rows):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="Pin order of a hard block from its LEF abstract, as a table")
     parser.add_argument("lef", help="LEF abstract of the block")
     parser.add_argument("table", help="reStructuredText file of the table")
     parser.add_argument("--check", action="store_true", help="compare with the table instead of writing it")
