@@ -45,7 +45,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(2)/$(2)_$(corner).spef
 
 $(HANDOFF_DIR)/$(1)/$(2)/$(2)_%.sdc: private PNR_THREADS = $(HANDOFF_THREADS)
 $(HANDOFF_DIR)/$(1)/$(2)/$(2)_%.sdc: $(addprefix $(call handoff_source,$(1),$(2))/,final.odb final.spef) \
-    $(SDC_$(2)) scripts/handoff_sdc.tcl $(call handoff_blocks,$(1),$(2),ss)
+    $(SDC_$(2)) scripts/handoff_sdc.tcl $(FLOW_DIR)/common/setup.tcl $(call handoff_blocks,$(1),$(2),ss)
 	@test -n "$$(HANDOFF_PERIOD_$(1))" || { echo "handoff: no clk_core period for the $(1) revision" >&2; exit 1; }
 	@mkdir -p $$(@D) $(HANDOFF_WORK)/$(1)/$(2)
 	cd $(HANDOFF_WORK)/$(1)/$(2) && RESULTS_DIR=$(HANDOFF_WORK)/$(1)/$(2) REPORTS_DIR=$(HANDOFF_WORK)/$(1)/$(2) \
@@ -78,6 +78,7 @@ $(addprefix $(HANDOFF_DIR)/$(1)/$(2)/$(2),.lef $(foreach corner,$(HANDOFF_CORNER
 
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(2)/$(2)_$(corner).lib) &: \
     $(addprefix $(call handoff_source,$(1),$(2))/,final.odb final.spef) $(SDC_$(2)) scripts/top_views.tcl \
+    $(addprefix $(FLOW_DIR)/,common/setup.tcl top/settings.tcl) \
     $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_blocks,$(1),$(2),$(corner)))
 	@test -n "$$(HANDOFF_PERIOD_$(1))" || { echo "handoff: no clk_core period for the $(1) revision" >&2; exit 1; }
 	@mkdir -p $$(@D) $(HANDOFF_WORK)/$(1)/$(2)
