@@ -27,7 +27,7 @@ report_stage_timing 4_groute_before_repair
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_repair_setup_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/4_groute.congestion.rpt

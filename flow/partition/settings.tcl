@@ -45,6 +45,7 @@ set clock_wire_layer M5
 # block.
 set setup_margin 40
 set hold_margin 15
+set hold_repair_setup_margin 0
 
 # ROUTING
 # Share of each layer's tracks that global routing leaves to the detailed router.

@@ -33,8 +33,9 @@ report_clock_tree 3_cts
 report_clock_latency -include_internal_latency -digits 1 >> $reports/3_cts.clock.rpt
 
 # REPAIR
+# Hold waits for global route. Repaired here, on placement estimates, it put buffers into the ready's
+# fanout to the output registers that routed timing did not need (T8, T9).
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 buffer_bare_inputs
 detailed_placement
 check_placement -verbose

@@ -42,6 +42,10 @@ set clock_wire_layer M5
 # to 16 ps from the top's scan paths against the routing estimate.
 set setup_margin 40
 set hold_margin 25
+# Hold buffers may not take setup below the same 40 ps. Without this bound the hold pass after global
+# route took the top from +44.6 to +15.2 ps (T8), with buffers on the ready's fanout into the output
+# registers.
+set hold_repair_setup_margin 40
 
 # ROUTING
 # Share of each layer's tracks that global routing leaves to the detailed router.
