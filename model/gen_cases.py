@@ -228,6 +228,94 @@ def write_core(directory, cases):
     write(directory, "core_out.hex", core_out)
 
 
+# SURVIVOR FRAME
+
+# A pair slot adds the frozen bit's penalty before the ranking, so path 3 can
+# overtake paths 0 to 2 there. The frame below reaches two such cases, each a
+# survivor taken from a candidate of path 3 while hd(L) of path 3 is 1, in
+# rows that both cores decode (core q mod 2 takes codeword q of a group).
+SURVIVOR_CASES = ((0, 6), (2, 7))             # (survivor, candidate)
+SURVIVOR_ROW_PHASES = ((0, 3), (1, 2))        # row mod 4 of the rows that carry each case
+SURVIVOR_PATTERNS = 8                         # distinct rows per case
+SURVIVOR_EBN0 = -1.0
+CORES = 2
+
+
+def survivor_cases(core_codes):
+    """For each codeword, whether some slot reaches each of SURVIVOR_CASES."""
+    trace = []
+    decoder.list_decode(decoder.split(core_codes, 5), trace)
+    reached = np.zeros((len(core_codes), len(SURVIVOR_CASES)), dtype=bool)
+    for _, _, info_llr, result in trace:
+        for index, (survivor, candidate) in enumerate(SURVIVOR_CASES):
+            parent_hard = info_llr[0][:, candidate >> 1] == 1
+            reached[:, index] |= (result.rank[:, candidate] == survivor) & parent_hard
+    return reached
+
+
+def survivor_rows():
+    """Noisy rows of 4-bit symbols, SURVIVOR_PATTERNS for each case, in half-iteration 0 where R' = R."""
+    rng = np.random.default_rng([SEED, 9100])
+    found = [[] for _ in SURVIVOR_CASES]
+    for _ in range(40):
+        bits = systematic_encode(rng.integers(0, 2, (4000, K)))
+        symbols = channel.received_symbols(bits, SURVIVOR_EBN0, rng)
+        reached = survivor_cases(product.combine(symbols, np.zeros_like(symbols), 0))
+        for index in range(len(SURVIVOR_CASES)):
+            found[index].extend(symbols[reached[:, index]])
+        if min(len(rows) for rows in found) >= SURVIVOR_PATTERNS:
+            return [rows[:SURVIVOR_PATTERNS] for rows in found]
+    fail("too few rows reach the survivor cases")
+
+
+def decode_with_wrong_decision(channel_in, case, core):
+    """decode_frame with the decision of one survivor case inverted in the codewords of one core."""
+    survivor, candidate = SURVIVOR_CASES[case]
+    correct_slot = decoder.slot
+
+    def wrong_slot(pm, info_llr, frozen_llr=None):
+        result = correct_slot(pm, info_llr, frozen_llr)
+        own_core = np.arange(pm.shape[0]) % CORES == core
+        hit = own_core & (result.rank[:, candidate] == survivor) & (info_llr[0][:, candidate >> 1] == 1)
+        decision = result.decision.copy()
+        decision[hit, survivor] ^= 1
+        return result._replace(decision=decision)
+
+    decoder.slot = wrong_slot
+    try:
+        return product.decode_frame(channel_in)
+    finally:
+        decoder.slot = correct_slot
+
+
+def survivor_frame():
+    """The frame, its output beats and a comment; stops when a decision error in either case goes unseen."""
+    rows = survivor_rows()
+    channel_in = np.zeros((N, N), dtype=np.int64)
+    for row in range(N):
+        case = next(index for index, phases in enumerate(SURVIVOR_ROW_PHASES) if row % 4 in phases)
+        channel_in[row] = rows[case][(row // 4) % SURVIVOR_PATTERNS]
+
+    history = []
+    final = product.decode_frame(channel_in, history=history)
+    reached = survivor_cases(history[0][1])
+    for row in range(N):
+        for case, phases in enumerate(SURVIVOR_ROW_PHASES):
+            if row % 4 in phases and not reached[row, case]:
+                fail("row %d of the survivor frame misses survivor case %d" % (row, case))
+
+    beats = product.output_beats(final)
+    for case in range(len(SURVIVOR_CASES)):
+        for core in range(CORES):
+            wrong = product.output_beats(decode_with_wrong_decision(channel_in, case, core))
+            if np.array_equal(wrong, beats):
+                fail("a wrong decision in survivor case %d on core %d leaves the output unchanged" % (case, core))
+
+    comment = ("// survivor frame: rows 4g and 4g+3 reach survivor 0 from candidate 6, rows 4g+1 and 4g+2 "
+               "survivor 2 from candidate 7, both with hd(L) = 1 on path 3, in half-iteration 0")
+    return channel_in, beats, comment
+
+
 # MAIN
 
 def main():
@@ -277,6 +365,10 @@ def main():
 
     cases = sampled_cases(frames, history) + corner_cases()
     write_core(directory, cases)
+
+    survivor_in, survivor_out, comment = survivor_frame()
+    write(directory, "survivor_frame.hex", [comment] + ["%016x" % int(beat) for beat in product.to_tiles(survivor_in)])
+    write(directory, "survivor_frame_out.hex", [comment] + ["%016x" % int(beat) for beat in survivor_out])
     print("%d frames, %d core cases" % (len(frames), len(cases)))
 
 

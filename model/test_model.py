@@ -8,6 +8,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import channel  # noqa: E402
 import decoder  # noqa: E402
+import gen_cases  # noqa: E402
 import product  # noqa: E402
 from polar import FROZEN, INFO, K, N, encode, is_codeword, systematic_encode  # noqa: E402
 
@@ -252,6 +253,21 @@ def test_frame_vectors_match_model():
     for h, (extrinsic, _, _) in enumerate(history):
         stored = np.array(read_hex("frame0_x_h%d.hex" % h), dtype=np.uint64)
         assert np.array_equal(product.to_tiles(extrinsic[0]), stored)
+
+
+def test_survivor_frame_matches_model():
+    beats = np.array(read_hex("survivor_frame.hex"), dtype=np.uint64)
+    expected = np.array(read_hex("survivor_frame_out.hex"), dtype=np.uint64)
+    assert len(beats) == 256
+    assert len(expected) == 57
+    history = []
+    final = product.decode_frame(product.from_tiles(beats)[None], history=history)
+    assert np.array_equal(product.output_beats(final[0]), expected)
+    reached = gen_cases.survivor_cases(history[0][1][0])
+    for row in range(N):
+        for case, phases in enumerate(gen_cases.SURVIVOR_ROW_PHASES):
+            if row % 4 in phases:
+                assert reached[row, case], (row, case)
 
 
 if __name__ == "__main__":
