@@ -64,7 +64,8 @@
       "+test=ring_regs",
       "+test=ring_core_reset",
       "+test=framing +seed=1",
-      "+test=overrun +seed=1"
+      "+test=overrun +seed=1",
+      "+test=slow_core"
     ]
   },
   "spec": "doc/specification.rst",
