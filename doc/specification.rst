@@ -441,6 +441,25 @@ The two clocks are asynchronous. The modes are ``func`` and ``shift``; in
 ``shift`` ``scan_en`` is 1, both clocks run at 100 MHz and the resets are held
 inactive.
 
+The ring protocol holds at any ratio of the two clocks, because each ring
+node reaches its core-domain registers through a four-phase handshake. The
+core clock may also run slower than its functional period, as far as the
+response limit of 64 ``clk_ring`` cycles in ``interface.rst`` allows. An
+access to a core-domain register spends about 30 ring cycles on the ring and
+about three core cycles in the handshake, so the limit holds up to a core
+period of about 222 ns, eleven ring periods.
+
+When the core clock is slow, a request can reach a node while the handshake
+of the previous access there is still returning to zero. The ring side of
+``ring_bridge`` then holds the request (``pending``) until the synchronized
+acknowledge has fallen, because a request raised under a live acknowledge
+would be finished at once with the data of the previous access. At the hub, whose bridge sits next to
+the ring ports, this happens from a core period of about 70 ns. A partition
+node sees the next request only after a full round of the ring, so there it
+happens only from about 214 ns, just inside the limit. The bench run
+``slow_core`` runs the core at 219 ns to reach both cases
+(``runs/coverage_mutants.rst``).
+
 Every flop has a synchronous reset or none, because no ASAP7 scan flop has an
 asynchronous one. Each raw reset passes a three-stage synchronizer at the
 top, then a pipeline register per partition column and a register on each
