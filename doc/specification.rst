@@ -449,15 +449,15 @@ access to a core-domain register spends about 30 ring cycles on the ring and
 about three core cycles in the handshake, so the limit holds up to a core
 period of about 222 ns, eleven ring periods.
 
-When the core clock is slow, a request can reach a node while the handshake
-of the previous access there is still returning to zero. The ring side of
+When the core clock is slow, a request can reach a node while the handshake of
+the previous access there is still returning to zero. The ring side of
 ``ring_bridge`` then holds the request (``pending``) until the synchronized
 acknowledge has fallen, because a request raised under a live acknowledge
-would be finished at once with the data of the previous access. At the hub, whose bridge sits next to
-the ring ports, this happens from a core period of about 70 ns. A partition
-node sees the next request only after a full round of the ring, so there it
-happens only from about 214 ns, just inside the limit. The bench run
-``slow_core`` runs the core at 219 ns to reach both cases
+would be finished at once with the data of the previous access. At the hub,
+whose bridge sits next to the ring ports, this happens from a core period of
+about 70 ns. A partition node sees the next request only after a full round of
+the ring, so there it happens only from about 214 ns, just inside the limit.
+The bench run ``slow_core`` runs the core at 219 ns to reach both cases
 (``runs/coverage_mutants.rst``).
 
 Every flop has a synchronous reset or none, because no ASAP7 scan flop has an
