@@ -55,6 +55,9 @@ endef
 eco_sources = $(ECO_SDC_$(1)) $(sort $(wildcard $(FLOW_DIR)/common/*.tcl) $(wildcard $(FLOW_DIR)/$(ECO_FLOW_LEVEL_$(1))/*.tcl)) \
   $(ECO_SCRIPTS)/eco_steps.tcl $(PNR_HOOK)
 
+# Layouts that the count compares: the base's, each round's and the ECO's final one.
+eco_count_layouts = $(BUILD)/$(1)/5_route.def $(foreach round,$(ECO_ROUNDS_$(1)),$(ECO_DIR_$(1))/$(round).def) $(ECO_DIR_$(1))/final.def
+
 # Each round reads the layout of the round before it, the first one the base's copy.
 eco_chain = $(filter-out %:,$(join $(addsuffix :,eco_base $(ECO_ROUNDS_$(1))),$(ECO_ROUNDS_$(1))))
 eco_last = $(or $(lastword $(ECO_ROUNDS_$(1))),eco_base)
@@ -115,7 +118,7 @@ eco-start-timing-$(1): $(BUILD)/$(1)/final.odb $(ECO_NEEDS_$(1))
 
 # DISTURBANCE
 # Every instance that the rounds add, remove, resize, swap or move, against the base's placed cells.
-eco-count-$(1): $(BUILD)/$(1)/5_route.def $(foreach round,$(ECO_ROUNDS_$(1)),$(ECO_DIR_$(1))/$(round).def) $(ECO_DIR_$(1))/final.def
+eco-count-$(1): $(call eco_count_layouts,$(1))
 	$(PYTHON) scripts/eco_count.py --limit-percent $(ECO_TOUCH_LIMIT_PERCENT) $$^ | tee $(ECO_DIR_$(1))/eco_count.txt; \
 	  exit $$$${PIPESTATUS[0]}
 

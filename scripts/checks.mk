@@ -1,18 +1,36 @@
 # PROJECT'S OWN SIGN-OFF CHECKS
-# Each target reads the routed build of both levels, fails on a miss, and fails when it
-# cannot run. Results go to build/own_checks/<check>/.
-OWN_CHECKS_DIR := $(BUILD)/own_checks
+# Each target reads the routed build of both levels of one revision, fails on a miss, and fails
+# when it cannot run. REVISION=base reads build/LEVEL at the base clock and writes to
+# build/own_checks/<check>/; REVISION=eco reads build/LEVEL_eco at the ECO clock, writes to
+# build/signoff/own_checks-eco/<check>/ and adds the count of the instances that the ECO touched.
+REVISION ?= base
 OWN_CHECKS := flat-timing scan-shift reset-four-state slvt-share port-skew
 OWN_CHECK_LEVELS := fec_partition karpathos_fec
 
-.PHONY: own-checks $(OWN_CHECKS)
+ifeq ($(REVISION),base)
+OWN_CHECKS_DIR := $(BUILD)/own_checks
+CHECK_DIR_fec_partition = $(BUILD)/fec_partition
+CHECK_DIR_karpathos_fec = $(BUILD)/karpathos_fec
+CHECK_PERIOD_PS = $(CORE_PERIOD_PS)
+else ifeq ($(REVISION),eco)
+OWN_CHECKS_DIR := $(BUILD)/signoff/own_checks-eco
+CHECK_DIR_fec_partition = $(ECO_DIR_fec_partition)
+CHECK_DIR_karpathos_fec = $(ECO_DIR_karpathos_fec)
+CHECK_PERIOD_PS = $(ECO_PERIOD_PS)
+OWN_CHECKS += eco-count
+else
+$(error REVISION is base or eco, not $(REVISION))
+endif
+CHECK_FOLDERS = --partition-dir $(CHECK_DIR_fec_partition) --top-dir $(CHECK_DIR_karpathos_fec)
+
+.PHONY: own-checks $(OWN_CHECKS) eco-count
 
 # Every check runs, so that one miss does not hide the others.
 own-checks:
 	@status=0; \
 	for check in $(OWN_CHECKS); do \
-	  echo "== $$check"; \
-	  $(MAKE) --no-print-directory $$check || status=1; \
+	  echo "== $$check ($(REVISION))"; \
+	  $(MAKE) --no-print-directory $$check REVISION=$(REVISION) || status=1; \
 	done; \
 	exit $$status
 
@@ -22,8 +40,8 @@ own-checks:
 flat-timing: PNR_THREADS = 2
 flat-timing:
 	@mkdir -p $(OWN_CHECKS_DIR)/flat_timing
-	$(PYTHON) scripts/timing_checks.py flat --tool "$(PNR)" --build $(BUILD) --platform $(ASAP7_DIR) \
-	  --core-period-ps $(CORE_PERIOD_PS) --jobs 2 --out $(OWN_CHECKS_DIR)/flat_timing \
+	$(PYTHON) scripts/timing_checks.py flat --tool "$(PNR)" --build $(BUILD) $(CHECK_FOLDERS) --platform $(ASAP7_DIR) \
+	  --core-period-ps $(CHECK_PERIOD_PS) --jobs 2 --out $(OWN_CHECKS_DIR)/flat_timing \
 	  | tee $(OWN_CHECKS_DIR)/flat_timing.txt; exit $${PIPESTATUS[0]}
 
 # SCAN SHIFT
@@ -31,7 +49,7 @@ flat-timing:
 # partitions, from X with the kit's cell models.
 scan-shift:
 	@mkdir -p $(OWN_CHECKS_DIR)/scan_shift
-	$(PYTHON) scripts/gate_sim.py scan --build $(BUILD) --out $(OWN_CHECKS_DIR)/scan_shift \
+	$(PYTHON) scripts/gate_sim.py scan --build $(BUILD) $(CHECK_FOLDERS) --out $(OWN_CHECKS_DIR)/scan_shift \
 	  | tee $(OWN_CHECKS_DIR)/scan_shift.txt; exit $${PIPESTATUS[0]}
 
 # FOUR-STATE RESET
@@ -39,8 +57,8 @@ scan-shift:
 # for three cycles of their clocks.
 reset-four-state:
 	@mkdir -p $(OWN_CHECKS_DIR)/reset_four_state
-	$(PYTHON) scripts/gate_sim.py reset --build $(BUILD) --out $(OWN_CHECKS_DIR)/reset_four_state \
-	  --core-period-ps $(CORE_PERIOD_PS) \
+	$(PYTHON) scripts/gate_sim.py reset --build $(BUILD) $(CHECK_FOLDERS) --out $(OWN_CHECKS_DIR)/reset_four_state \
+	  --core-period-ps $(CHECK_PERIOD_PS) \
 	  | tee $(OWN_CHECKS_DIR)/reset_four_state.txt; exit $${PIPESTATUS[0]}
 
 # SLVT SHARE
@@ -48,10 +66,9 @@ reset-four-state:
 slvt-share:
 	@mkdir -p $(OWN_CHECKS_DIR)
 	@( status=0; \
-	for level in $(OWN_CHECK_LEVELS); do \
-	  netlist=$(BUILD)/$$level/final.v; \
+	for netlist in $(foreach level,$(OWN_CHECK_LEVELS),$(CHECK_DIR_$(level))/final.v); do \
 	  if [ ! -s $$netlist ]; then echo "FAIL slvt-share: $$netlist is missing"; status=1; continue; fi; \
-	  $(PYTHON) scripts/vt_share.py $$netlist || { echo "FAIL slvt-share: $$level is over the SLVT share"; status=1; }; \
+	  $(PYTHON) scripts/vt_share.py $$netlist || { echo "FAIL slvt-share: $$netlist is over the SLVT share"; status=1; }; \
 	done; \
 	exit $$status ) 2>&1 | tee $(OWN_CHECKS_DIR)/slvt_share.txt; \
 	exit $${PIPESTATUS[0]}
@@ -62,6 +79,17 @@ slvt-share:
 port-skew: PNR_THREADS = 2
 port-skew:
 	@mkdir -p $(OWN_CHECKS_DIR)/port_skew
-	$(PYTHON) scripts/timing_checks.py skew --tool "$(PNR)" --build $(BUILD) --platform $(ASAP7_DIR) \
-	  --core-period-ps $(CORE_PERIOD_PS) --jobs 2 --out $(OWN_CHECKS_DIR)/port_skew \
+	$(PYTHON) scripts/timing_checks.py skew --tool "$(PNR)" --build $(BUILD) $(CHECK_FOLDERS) --platform $(ASAP7_DIR) \
+	  --core-period-ps $(CHECK_PERIOD_PS) --jobs 2 --out $(OWN_CHECKS_DIR)/port_skew \
 	  | tee $(OWN_CHECKS_DIR)/port_skew.txt; exit $${PIPESTATUS[0]}
+
+# ECO DISTURBANCE
+# Instances that the rounds of each level touched, at most 3% of the base's placed cells.
+# It reads the layouts as built, like the other checks, and builds nothing.
+eco-count:
+	@mkdir -p $(OWN_CHECKS_DIR)
+	@( status=0; \
+	$(foreach level,$(OWN_CHECK_LEVELS),echo "== $(level)"; \
+	  $(PYTHON) scripts/eco_count.py --limit-percent $(ECO_TOUCH_LIMIT_PERCENT) $(call eco_count_layouts,$(level)) || status=1; ) \
+	exit $$status ) 2>&1 | tee $(OWN_CHECKS_DIR)/eco_count.txt; \
+	exit $${PIPESTATUS[0]}

@@ -44,6 +44,7 @@ def is_cell(master):
 def compare(before, after):
     """Instances that one layout added, removed, resized, swapped to another Vt or moved against another."""
     changes = {"added": [], "removed": [], "resized": [], "swapped": [], "moved": []}
+    shifted = []
     for name, entry in after.items():
         if name not in before:
             changes["added"].append(name)
@@ -52,14 +53,18 @@ def compare(before, after):
         if old[0] != entry[0]:
             same_size = VT_SUFFIX.sub("", old[0]) == VT_SUFFIX.sub("", entry[0])
             changes["swapped" if same_size else "resized"].append(name)
+            if old[1:] != entry[1:]:
+                shifted.append(name)
         elif old[1:] != entry[1:]:
             changes["moved"].append(name)
     changes["removed"] = [name for name in before if name not in after]
-    return changes
+    return changes, shifted
 
 
-def summary(changes):
-    return ", ".join(f"{len(names)} {kind}" for kind, names in changes.items())
+# Each instance counts once. A resized cell that legalization also moved is counted as resized, and its
+# move is told apart, since sign-off's frozen check counts it under both.
+def summary(changes, shifted):
+    return ", ".join(f"{len(names)} {kind}" for kind, names in changes.items()) + f" ({len(shifted)} of the resized also moved)"
 
 
 def main():
@@ -85,13 +90,13 @@ def main():
     limit = args.limit_percent / 100.0 * cells
 
     for path, before, after in zip(args.rounds, layouts, layouts[1:]):
-        changes = compare(before, after)
-        print(f"{path}: {summary(changes)}, {sum(len(names) for names in changes.values())} in all")
+        changes, shifted = compare(before, after)
+        print(f"{path}: {summary(changes, shifted)}, {sum(len(names) for names in changes.values())} in all")
 
-    total = compare(base, layouts[-1])
+    total, shifted = compare(base, layouts[-1])
     touched = sum(len(names) for names in total.values())
     print(f"base {args.base}: {cells} placed standard cells (fill, taps and macros left out)")
-    print(f"all rounds against the base: {summary(total)}")
+    print(f"all rounds against the base: {summary(total, shifted)}")
     for kind, names in total.items():
         if names:
             shown = " ".join(sorted(names)[:args.list])

@@ -60,10 +60,10 @@ def scan_order(path):
 
 def write_reset_registers(args, level, folder):
     """The bench's include: the reset registers of the netlist, by clock domain, with their names."""
-    own = [("", chain, name) for chain, name in scan_order(os.path.join(args.build, LEVELS[level], "scan_chains.order"))]
+    own = [("", chain, name) for chain, name in scan_order(os.path.join(args.folders[level], "scan_chains.order"))]
     registers = []
     if level == "top":
-        partition = scan_order(os.path.join(args.build, "fec_partition/scan_chains.order"))
+        partition = scan_order(os.path.join(args.folders["partition"], "scan_chains.order"))
         for copy in range(6):
             registers += [(f"u_partition_{copy}.", chain, name) for chain, name in partition]
     registers += own
@@ -90,9 +90,9 @@ def write_reset_registers(args, level, folder):
 def design_files(args, level):
     files = [os.path.join(args.cells, f"asap7_cells_{flavour}.v") for flavour in ("R", "L", "SL")]
     files.append(os.path.join(ROOT, "tb/models/fakeram_256x64.v"))
-    files.append(os.path.join(args.build, "fec_partition/final.v"))
+    files.append(os.path.join(args.folders["partition"], "final.v"))
     if level == "top":
-        files.append(os.path.join(args.build, "karpathos_fec/final.v"))
+        files.append(os.path.join(args.folders["top"], "final.v"))
     for path in files:
         if not os.path.exists(path):
             raise RuntimeError(f"{path} is missing")
@@ -130,7 +130,7 @@ def scan(args):
     failures = []
     for level in args.levels:
         module = LEVELS[level]
-        lengths = chain_lengths(os.path.join(args.build, module, "scan_chains.rpt"))
+        lengths = chain_lengths(os.path.join(args.folders[level], "scan_chains.rpt"))
         plusargs = [f"+length{chain}={lengths[chain]}" for chain in range(CHAINS)] + ["+from_x", f"+seed={args.seed}"]
         files = design_files(args, level) + [os.path.join(ROOT, "tests/scan/scan_shift_tb.sv")]
         passed, status, seconds, shown, log = simulate(args, f"scan_{level}", files, "scan_shift_tb",
@@ -146,7 +146,7 @@ def reset(args):
     failures = []
     for level in args.levels:
         module = LEVELS[level]
-        lengths = chain_lengths(os.path.join(args.build, module, "scan_chains.rpt"))
+        lengths = chain_lengths(os.path.join(args.folders[level], "scan_chains.rpt"))
         files = design_files(args, level) + [os.path.join(ROOT, "tb/reset_x_tb.sv")]
         include = os.path.join(args.out, f"reset_{level}")
         counts = write_reset_registers(args, level, include)
@@ -176,6 +176,8 @@ def main():
     parser = argparse.ArgumentParser(description="Gate-level scan shift and four-state reset simulations of the routed netlists.")
     parser.add_argument("check", choices=("scan", "reset"))
     parser.add_argument("--build", default=os.path.join(ROOT, "build"))
+    parser.add_argument("--partition-dir", help="build folder of the partition; default BUILD/fec_partition")
+    parser.add_argument("--top-dir", help="build folder of the top; default BUILD/karpathos_fec")
     parser.add_argument("--out", required=True)
     parser.add_argument("--levels", nargs="+", default=["partition", "top"], choices=sorted(LEVELS))
     parser.add_argument("--core-period-ps", default="869.6")
@@ -184,6 +186,8 @@ def main():
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
     args.build = os.path.abspath(args.build)
+    args.folders = {level: os.path.abspath(getattr(args, f"{level}_dir") or os.path.join(args.build, module))
+                    for level, module in LEVELS.items()}
     args.out = os.path.abspath(args.out)
     args.cells = os.path.join(args.out, "cells")
     os.makedirs(args.out, exist_ok=True)

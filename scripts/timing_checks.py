@@ -36,7 +36,7 @@ def run_sessions(args, script, sessions):
             "TIMING_CORNER": corner,
             "SDC_MODE": mode,
             "CORE_PERIOD_PS": args.core_period_ps,
-            "BUILD_DIR": os.path.abspath(args.build),
+            "BUILD_DIR": args.levels_dir,
             "PLATFORM_DIR": args.platform,
             "TIMING_REPORT": os.path.abspath(report),
         })
@@ -72,6 +72,26 @@ def run_sessions(args, script, sessions):
             else:
                 results[session] = lines
     return results, errors
+
+
+def levels_folder(args):
+    """Folder in which the session scripts find both levels under their module names.
+
+    A revision other than the base keeps its levels in folders of other names, so they are linked under
+    those names in a folder of the run's own."""
+    build = os.path.abspath(args.build)
+    partition = os.path.abspath(args.partition_dir or os.path.join(build, "fec_partition"))
+    top = os.path.abspath(args.top_dir or os.path.join(build, "karpathos_fec"))
+    if partition == os.path.join(build, "fec_partition") and top == os.path.join(build, "karpathos_fec"):
+        return build
+    folder = os.path.abspath(os.path.join(args.out, "levels"))
+    os.makedirs(folder, exist_ok=True)
+    for name, target in (("fec_partition", partition), ("karpathos_fec", top)):
+        link = os.path.join(folder, name)
+        if os.path.islink(link):
+            os.remove(link)
+        os.symlink(target, link)
+    return folder
 
 
 def figures(lines):
@@ -201,6 +221,8 @@ def main():
     parser.add_argument("check", choices=("flat", "skew"))
     parser.add_argument("--tool", required=True, help="timing tool command; the session script is appended")
     parser.add_argument("--build", default="build")
+    parser.add_argument("--partition-dir", help="build folder of the partition; default BUILD/fec_partition")
+    parser.add_argument("--top-dir", help="build folder of the top; default BUILD/karpathos_fec")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
     parser.add_argument("--scripts", default=os.path.dirname(os.path.abspath(__file__)))
     parser.add_argument("--out", required=True)
@@ -210,6 +232,7 @@ def main():
     parser.add_argument("--paths", type=int, default=5)
     args = parser.parse_args()
 
+    args.levels_dir = levels_folder(args)
     start = time.time()
     print(f"{args.check}: sessions in {args.out}", flush=True)
     failures = check_flat(args) if args.check == "flat" else check_skew(args)
