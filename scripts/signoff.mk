@@ -2,12 +2,19 @@
 # The partition passes first, because the top judges it as a hardened block.
 # The project's own checks run beside the command. The base revision comes
 # first, then the ECO revision, which is built from the base's routed layouts.
+# Prerequisites name the flow's files and targets here, because this file is
+# read before the Makefile's own lists of them are set.
+SIGNOFF_SCRIPTS ?= check-floorplan own-checks
+SIGNOFF_BASE_fec_partition := $(addprefix $(BUILD)/fec_partition/,synth.v final.def final.gds)
+SIGNOFF_BASE_karpathos_fec := $(addprefix $(BUILD)/karpathos_fec/,synth.v final.def final.gds) \
+  $(addprefix $(BUILD)/fec_partition/,fec_partition.lef fec_partition_ss.lib fec_partition_tt.lib fec_partition_ff.lib)
+
 signoff: $(addprefix signoff-,$(LEVELS)) $(SIGNOFF_SCRIPTS) signoff-eco
 
-signoff-fec_partition: $(BUILD)/fec_partition/synth.v $(FINAL_fec_partition)
+signoff-fec_partition: $(SIGNOFF_BASE_fec_partition)
 	$(SIGNOFF) run signoff/fec_partition.toml -j $(SIGNOFF_JOBS)
 
-signoff-karpathos_fec: signoff-fec_partition $(BUILD)/karpathos_fec/synth.v $(FINAL_karpathos_fec) $(VIEWS_fec_partition)
+signoff-karpathos_fec: signoff-fec_partition $(SIGNOFF_BASE_karpathos_fec)
 	$(SIGNOFF) run signoff/karpathos_fec.toml -j $(SIGNOFF_JOBS)
 
 # ECO REVISION
@@ -17,8 +24,8 @@ signoff-karpathos_fec: signoff-fec_partition $(BUILD)/karpathos_fec/synth.v $(FI
 signoff-eco: $(addprefix signoff-eco-,$(LEVELS))
 	$(MAKE) --no-print-directory own-checks REVISION=eco
 
-signoff-eco-fec_partition: $(BUILD)/fec_partition/synth.v $(FINAL_fec_partition) eco-fec_partition
+signoff-eco-fec_partition: $(SIGNOFF_BASE_fec_partition) eco-fec_partition
 	$(SIGNOFF) run signoff/fec_partition.toml -D revision=eco -j $(SIGNOFF_JOBS)
 
-signoff-eco-karpathos_fec: signoff-eco-fec_partition $(BUILD)/karpathos_fec/synth.v $(FINAL_karpathos_fec) eco-karpathos_fec
+signoff-eco-karpathos_fec: signoff-eco-fec_partition $(SIGNOFF_BASE_karpathos_fec) eco-karpathos_fec
 	$(SIGNOFF) run signoff/karpathos_fec.toml -D revision=eco -j $(SIGNOFF_JOBS)
