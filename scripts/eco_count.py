@@ -37,8 +37,9 @@ def components(path):
     return {name: entry for name, entry in found.items() if not FILL.match(entry[0])}
 
 
+# Standard cells of the kit, without taps; macros and hardened partitions are not counted.
 def is_cell(master):
-    return not master.startswith(("TAPCELL", "fakeram"))
+    return "_ASAP7_75t_" in master and not master.startswith("TAPCELL")
 
 
 def compare(before, after):
@@ -95,7 +96,7 @@ def main():
 
     total, shifted = compare(base, layouts[-1])
     touched = sum(len(names) for names in total.values())
-    print(f"base {args.base}: {cells} placed standard cells (fill, taps and macros left out)")
+    print(f"base {args.base}: {cells} placed standard cells (fill, taps, macros and partitions left out)")
     print(f"all rounds against the base: {summary(total, shifted)}")
     for kind, names in total.items():
         if names:
