@@ -38,14 +38,16 @@ set clock_max_skew 30
 set clock_wire_layer M5
 
 # REPAIR
-# As in the partition, 40 ps of setup for the 1.2 GHz ECO. Hold keeps 25 ps, because extraction took up
-# to 16 ps from the top's scan paths against the routing estimate.
-set setup_margin 40
-set hold_margin 25
-# Hold buffers may not take setup below the same 40 ps. Without this bound the hold pass after global
-# route took the top from +44.6 to +15.2 ps (T8), with buffers on the ready's fanout into the output
-# registers.
-set hold_repair_setup_margin 40
+# Setup keeps 55 ps at global route, so that 40 ps are left for the 1.2 GHz ECO once routing and
+# extraction have taken theirs (T10 kept 47.2 ps at global route, 35.6 after routing and 30.9 at
+# sign-off). Hold keeps 20 ps: the ready's paths into the output registers trade hold at FF against
+# setup at SS, and 20 ps left 16.9 ps of hold at sign-off (T11).
+set setup_margin 55
+set hold_margin 20
+# Hold buffers may not take setup below the same margin. Without this bound the hold pass after
+# global route took the top from +44.6 to +15.2 ps (T8), with buffers on the ready's fanout into the
+# output registers.
+set hold_repair_setup_margin 55
 
 # ROUTING
 # Share of each layer's tracks that global routing leaves to the detailed router.
