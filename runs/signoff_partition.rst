@@ -1,6 +1,30 @@
 Whole sign-off run of the partition
 ===================================
 
+SP4: SIGNOFF PASS under the new limits
+--------------------------------------
+
+The locked limits changed after SP3: the static drop of a partition is now
+held to 1.1% (it was 1%), and the outline is a goal, ``die_area_um2`` at most
+33,761 um2. ``signoff run signoff/fec_partition.toml -j 8 --record`` read the
+same layout as SP3 (R6, rebuilt bit for bit at 18:36 on 2026-12-21 from the
+committed files; ``final.def`` sha256 ``b8ad0571...``), started at commit
+``5745234`` and took 91 minutes on a machine shared with other runs. The
+bench runs of the working tree at that time were read (13 items). It ended:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 5080 s
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS fec_partition: 28 passed; not applicable: frozen, antenna, rebuilt,
+         levels, faults, record
+
+Every figure equals SP3's: setup +51.6 ps at SS (func), hold +28.9 / +11.3 ps
+at SS / FF in both modes, static drop 0.961% against 1.1%, die area
+33,760.3 um2 against 33,761 um2, SLVT 8.8% (own check), mutants 29 of 30 and
+18 of 20.
+
 SP3: SIGNOFF PASS on R6
 -----------------------
 
