@@ -270,3 +270,43 @@ dash means the run did not reach or measure that figure.
      - 0
      - 2,095 (own cells)
      - ``signoff_top.rst``
+   * - T9
+     - top, hold repair keeps 40 ps of setup
+     - routed
+     - +28.5
+     - 0
+     - +48.2 / +21.4
+     - 0
+     - 0
+     - 205,144 (core, partitions included)
+     - ``top_margin.rst``
+   * - T10
+     - top, as T9 and hold repaired after global route only
+     - routed
+     - +35.6 (sign-off +30.9)
+     - 0
+     - +37.1 / +15.7 (sign-off FF +17.3)
+     - 0
+     - 0
+     - 205,110 (core, partitions included)
+     - ``top_margin.rst``
+   * - T11
+     - top, as T10 with 55 ps of setup and 20 ps of hold at global route
+     - routed
+     - +45.8 (sign-off +45.3)
+     - 0
+     - +39.9 / +17.3 (sign-off FF +16.9)
+     - 0
+     - 0
+     - 205,057 (core, partitions included)
+     - ``top_margin.rst``
+   * - SP4
+     - partition, whole sign-off on R6 under the new limits
+     - SIGNOFF PASS (28 checks)
+     - +51.6
+     - 0
+     - +28.9 / +11.3, both modes
+     - -
+     - 0
+     - 16,195 (cells), 4,213 (SRAMs)
+     - ``signoff_partition.rst``
