@@ -85,12 +85,16 @@ Regenerating the vectors
 ------------------------
 
 ``python3 model/gen_cases.py`` writes every file in ``tests/cases/`` (or in a
-folder given as its argument) from fixed seeds, in about 35 s on one thread.
-Two runs give identical files. The script stops with an error, and writes
-nothing further, when a noiseless frame does not decode, when fewer than
-three frames carry errors after half-iteration 1 and decode correctly, when a
-core vector differs from the frame pass that it was taken from, or when a
-corner case does not show the property that it was chosen for.
+folder given as its argument) from fixed seeds, in about a minute on one
+thread (50 s on a shared machine with a load average of about 10). Two runs
+give identical files, and that run reproduced every committed file. The script
+stops with an error, and writes nothing further, when a noiseless frame does
+not decode, when fewer than three frames carry errors after half-iteration 1
+and decode correctly, when a core vector differs from the frame pass that it
+was taken from, when a corner case does not show the property that it was
+chosen for, when a row of the survivor frame misses its case, or when a wrong
+decision in either survivor case, made on either core alone, leaves the
+survivor frame's output unchanged.
 
 The tests run with ``python3 -m pytest model/test_model.py`` (about 7 s) or
 with ``python3 model/test_model.py`` where pytest is missing.
@@ -120,6 +124,12 @@ each file belongs to the same codeword.
      - 6 frames of 57 beats
      - expected output of frames 0 to 5 with ``ALPHA = 0, 4, 4, 6, 6, 8, 8, 8``
        and ``BETA = 1, 2, 3, 4, 5, 6, 7, 7``
+   * - ``survivor_frame.hex``
+     - 1 frame of 256 beats
+     - input beats of the survivor frame, in the layout of ``frames.hex``
+   * - ``survivor_frame_out.hex``
+     - 1 frame of 57 beats
+     - expected output of the survivor frame with the reset weights
    * - ``frame0_x_h0.hex`` to ``frame0_x_h7.hex``
      - 256 tiles
      - the X array of frame 0 after each half-iteration, in the input's tile layout
@@ -195,6 +205,17 @@ run of ``gen_cases.py``:
 Every noisy frame still carries payload errors after half-iteration 1, and 30
 of them decode correctly in the end. With the alternate weights frames 0 to 4
 decode correctly and frame 5 keeps 57 errors.
+
+The survivor frame is built for two survivor choices that only a pair slot
+can make, because there the frozen bit's penalty is added before the ranking
+and path 3 can overtake paths 0 to 2. In half-iteration 0 rows ``4g`` and
+``4g+3`` take survivor 0 from candidate 6, and rows ``4g+1`` and ``4g+2``
+take survivor 2 from candidate 7, each while ``hd(L)`` of path 3 is 1. Core
+``q mod 2`` decodes codeword ``q`` of a group, so both cores meet both
+choices. The rows are noisy codewords at -1 dB, eight distinct ones for
+each choice, found by a seeded search. ``test_model.py`` decodes the
+committed frame, compares its output and checks that every row reaches its
+choice.
 
 Error rates
 -----------

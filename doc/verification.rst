@@ -36,6 +36,12 @@ process, so that a seed gives the same stimulus in every simulator.
      - 57 a frame, 6 frames
      - expected payload rows of frames 0 to 5 with ``ALPHA`` = 0, 4, 4, 6, 6,
        8, 8, 8 and ``BETA`` = 1, 2, 3, 4, 5, 6, 7, 7
+   * - ``tests/cases/survivor_frame.hex``
+     - 256, one frame
+     - input beats of the survivor frame, loaded as vector 36
+   * - ``tests/cases/survivor_frame_out.hex``
+     - 57, one frame
+     - expected payload rows of the survivor frame with the reset weights
 
 A missing or short vector file fails the run before any stimulus (each line
 is first filled with a value that no vector line can hold).
@@ -98,6 +104,11 @@ rate), so that an access takes fewer core cycles. The two clocks are
 asynchronous, so the ring protocol is the same at any ratio. The decoding
 runs, the workload among them, use the given period.
 
+``slow_core`` slows the core for another reason. At 252 times the given
+period (219.2 ns) a request can reach a partition node while the handshake of
+the previous access there is still returning to zero, which the
+specification allows up to a core period of about 222 ns.
+
 Both resets are active low and held from time zero. The bench changes a reset
 a quarter period after a rising edge of its clock, so that the bench and the
 design agree on the edge at which it took effect.
@@ -119,8 +130,9 @@ Each run is one entry of the bench's plusargs, and sign-off runs the same
 list. Every run that decodes costs about 20,000 core cycles, so the lone ring
 reset shares a run with the core reset (``resets``), the lone frame's
 latency is taken in ``first_cycle``, and ``fill`` ends with a core reset
-instead of decoding the frames still held. That keeps the set of runs within
-the 40 seconds that sign-off allows.
+instead of decoding the frames still held. That keeps the set of runs near
+the 40 seconds of simulation beyond which sign-off's gate-level and mutant
+checks get slow.
 
 .. list-table::
    :header-rows: 1
@@ -147,15 +159,19 @@ the 40 seconds that sign-off allows.
        reordered, and no output may follow.
      - valid/ready rules, in-order collection, S3
    * - ``test=fill``
-     - Frames 0 to 23 offered back to back with ``dec_out_ready`` held low.
+     - The survivor frame six times, one for each partition, then frames 6
+       to 23, offered back to back with ``dec_out_ready`` held low.
        The input must stop after exactly 18 frames (three slots in each
        partition), allowing three beats of the next frame for the port
        register and the skid buffer, and take nothing for 400 cycles. Output
        frames are then let through one at a time. Each one frees a slot of
        one partition, which must take exactly the next frame before the
-       input stops again at the next partition. Frames 0 to 5 are checked,
-       and a core reset then drops the 18 frames in flight.
-     - input stopped by a full output, slot credits of every partition
+       input stops again at the next partition. The six survivor frames are
+       checked against ``survivor_frame_out.hex``, and a core reset then
+       drops the 18 frames in flight.
+     - input stopped by a full output, slot credits of every partition, the
+       survivor choices that only a pair slot reaches, on both cores of
+       P0 to P5
    * - ``test=resets,seed=1``
      - A core reset alone at a random beat (20 to 219) of the eighth frame,
        with seven frames in flight, while the source carries on with the
@@ -220,16 +236,29 @@ the 40 seconds that sign-off allows.
        first packet is answered, the dropped write has no effect, and
        ``RING_OVERRUNS`` counts each dropped beat. Normal accesses follow.
      - overrun rule, S4
+   * - ``test=slow_core``
+     - Core clock at 219.2 ns. 32 pairs of a write and a read of ``ALPHA``
+       and ``BETA`` registers, 24 to P3 (last on the ring) and 8 to P0
+       (first), each packet sent in the first ring cycle after the last
+       response or up to seven cycles later. Then eight reads of the hub's
+       ``FRAMES_IN`` and reads of ``RING_OVERRUNS`` and of P3's two frame
+       counters, all 0. Every read must return the value written, and every
+       response must come within 64 ``clk_ring`` cycles.
+     - a request held by ``ring_bridge`` (``pending``) until the previous
+       handshake has returned to zero, at the hub, P0 and P3
 
 Results
 -------
 
-The tables below are from ``tb/run_bench.sh all`` on the RTL of the working
-tree, with Verilator 5.046 and the four-state simulator, on a shared machine
-(wall times vary with its load by up to a factor of two). Every run passed in
-both. In the four-state simulator every register starts unknown. There,
-``first_cycle`` and ``overrun`` also passed from two random register states
-and ``first_cycle`` and ``resets`` from all ones.
+The tables below are from one pass of the ten runs on commit ``b818af4``,
+with ``tb/run_bench.sh verilator`` (Verilator 5.046) and ``make four-state``,
+on a shared machine under heavy load (wall times vary with its load by up to
+a factor of two). Every run passed in both. The four-state simulator counted
+one more core cycle and one more ring cycle in each run, at the same
+simulated time, and gave the same figures. In the four-state simulator every
+register starts unknown. In an earlier pass of the bench, ``first_cycle``
+and ``overrun`` also passed there from two random register states, and
+``first_cycle`` and ``resets`` from all ones.
 
 .. list-table::
    :header-rows: 1
@@ -245,85 +274,90 @@ and ``first_cycle`` and ``resets`` from all ones.
      - 59,373
      - 0.870 ns
      - 51.7 us
-     - 6.2 s
-     - 11.7 s
+     - 10.6 s
+     - 10.8 s
      - 0
    * - ``test=backpressure,seed=1``
      - 35,850
      - 0.870 ns
      - 31.2 us
-     - 3.6 s
-     - 9.3 s
+     - 7.5 s
+     - 8.3 s
      - 0
+   * - ``test=fill``
+     - 33,434
+     - 0.870 ns
+     - 29.1 us
+     - 6.8 s
+     - 8.4 s
+     - 6
    * - ``test=resets,seed=1``
-     - 24,200
+     - 24,246
      - 0.870 ns
      - 21.1 us
-     - 2.9 s
-     - 6.8 s
+     - 4.2 s
+     - 8.7 s
      - 18
    * - ``test=first_cycle``
-     - 22,587
+     - 22,656
      - 0.870 ns
      - 19.7 us
-     - 2.7 s
-     - 6.7 s
+     - 4.4 s
+     - 7.7 s
      - 6
    * - ``test=ring_regs``
-     - 45,607
+     - 45,828
      - 13.92 ns
-     - 634.9 us
-     - 5.4 s
-     - not run
-     - 713
+     - 637.9 us
+     - 10.0 s
+     - 10.4 s
+     - 687
    * - ``test=ring_core_reset``
-     - 18,153
+     - 19,067
      - 3.48 ns
-     - 63.2 us
-     - 1.5 s
-     - 5.4 s
-     - 91
+     - 66.4 us
+     - 3.6 s
+     - 6.0 s
+     - 93
    * - ``test=framing,seed=1``
-     - 23,487
+     - 23,602
      - 0.870 ns
-     - 20.4 us
-     - 1.9 s
-     - 6.8 s
+     - 20.5 us
+     - 3.6 s
+     - 9.6 s
      - 8
    * - ``test=overrun,seed=1``
-     - 2,082
+     - 2,128
      - 6.96 ns
-     - 14.5 us
-     - 0.2 s
-     - 1.6 s
+     - 14.8 us
+     - 0.4 s
+     - 2.4 s
      - 16
-   * - ``test=fill``
-     - 33,296
-     - 0.870 ns
-     - 29.0 us
-     - 4.2 s
-     - not run
-     - 6
+   * - ``test=slow_core``
+     - 470
+     - 219.2 ns
+     - 103.1 us
+     - 0.4 s
+     - 1.1 s
+     - 75
    * - all runs
-     - 264,635
+     - 266,654
      -
      -
-     - 28.5 s
-     - not run
+     - 51.5 s
+     - 73.4 s
      -
 
-The rows of ``ring_regs`` and ``fill`` are from the bench as changed for
-coverage and mutants (``runs/coverage_mutants.rst``), in Verilator alone, and
-their total adds them to the other rows above. In that pass all nine runs
-passed, four at a time on a machine with a load average of 5 to 8, and took
-34.0 s together, with the unchanged runs 1.3 times slower than in the table.
-A second Verilator pass of the first eight runs, before that change, took
-24.9 s in all.
+The four-state times include the simulator's compilation, which it repeats
+for every run.
 
-The bench check of sign-off (``signoff run signoff/karpathos_fec.toml --only
-design,bench``) ran the same runs in 25.5 s of simulation and accepted the
-clock periods and the reset levels. It was run while the design description
-still listed the earlier run names, so three entries failed as unknown runs.
+Sign-off's bench check, in runs C4 and C5 of ``runs/coverage_mutants.rst`` on
+the same commit, passed the ten runs at both levels with the same cycle counts
+and figures. It reported 43.7 s of simulation at the top and 36.5 s at the
+partition, against the 40 s beyond which its gate-level and mutant checks get
+slow. The excess at the top comes from the machine's load, because
+``slow_core`` took 0.2 s there and ``fill`` simulates the same 29.1 us as
+before.
 
 .. list-table::
    :header-rows: 1
@@ -338,8 +372,11 @@ still listed the earlier run names, so three entries failed as unknown runs.
      - 18,715
      - ``first_cycle``
    * - ``ring_latency_max_cycles``
-     - 31 to 33 in Verilator, 32 to 34 in the four-state simulator, limit 64
-     - every run with ring accesses
+     - 64 in both simulators, limit 64
+     - ``slow_core``
+   * - ``ring_latency_max_cycles``
+     - 7 to 34 in both simulators, limit 64
+     - the other runs with ring accesses
    * - first beat after a core release
      - taken at the eighth rising edge after ``rst_core_n`` rises (limit 15)
      - ``first_cycle``
@@ -347,10 +384,10 @@ still listed the earlier run names, so three entries failed as unknown runs.
      - 157 cycles
      - ``framing``
 
-The two simulators differ by a cycle here and there in the ring figures,
-because an edge of each clock falls at the same instant now and then and
-they order the two differently. Both orders are legal for asynchronous
-clocks.
+Earlier passes differed between the two simulators by a cycle here and
+there in the ring figures, because an edge of each clock falls at the same
+instant now and then and they order the two differently. Both orders are
+legal for asynchronous clocks.
 
 Reading of the interface
 ------------------------
@@ -433,8 +470,13 @@ Coverage and mutants
 --------------------
 
 Sign-off's coverage and mutant checks, and what survives them, are recorded
-in ``runs/coverage_mutants.rst``. With the nine runs the top catches 27 of
-the 30 mutants drawn over all modules and 17 of the 20 in control logic.
+in ``runs/coverage_mutants.rst``. With the ten runs the top catches 28 of
+the 30 mutants drawn over all modules and 18 of the 20 in control logic
+(M5), and the partition 30 of 30 and 18 of 20 (M6). Coverage is 99.74% of
+lines and 99.07% of branches at the top (C4), and 99.66% and 98.73% at the
+partition (C5). ``fill`` caught mutant 9 of both levels through the survivor
+frame, and ``slow_core`` caught the top's mutant 91, which holds
+``pending`` of P3's ``ring_bridge`` at 0.
 
 Not covered
 -----------
@@ -442,11 +484,21 @@ Not covered
 - The payload of a frame padded after an early start-of-frame is not checked,
   because the vectors hold no such frame.
 - Scan shift and the scan ports are not exercised here (``scan_en`` is 0).
-- Two frames ready for a pass in the same cycle, a frame start in the cycle
-  where another frame's drain ends, and a request that reaches a partition
-  before the previous handshake has returned to zero are not reached. The
-  first two are one-cycle coincidences, and the last needs a core clock
-  slower than the ring's round trip.
+- Two frames ready for a pass in the same cycle and a frame start in the
+  cycle where another frame's drain ends are not reached. Both are one-cycle
+  coincidences that the bench cannot aim at from the ports.
+- ``slow_core`` has no margin. Its longest response is 64 ``clk_ring``
+  cycles in both simulators, which is the limit itself. Its core period
+  cannot be moved away from the limit without losing the case that the run
+  is for, because a partition meets an unfinished handshake only between
+  core periods of about 214 and 222 ns. In the sweep of a draft of the run
+  recorded in ``runs/coverage_mutants.rst``, seeds 1 to 7 at 219.2 ns gave
+  63 or 64 cycles, and 224.4 ns gave 65, which fails. One more ring cycle
+  in a core-domain access will make the run fail with no fault in the
+  design, and so can a ring clock phase that the seeds did not try.
+- The survivor frame aims at two of the survivor decision's terms that only
+  a pair slot reaches. The others are left to the noisy frames.
+- ``slow_core`` and the survivor frame have not been simulated on a netlist.
 - A write replayed by the core side after a core reset looks from the ports
   like a write that reached the core side after the reset ended, so
   ``ring_core_reset`` only catches a replay whose response came back before
