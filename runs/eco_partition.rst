@@ -215,13 +215,33 @@ placement,macros,grid,routing,clocks,sdc,constrained,exceptions,goals -j 4
    PASS  macros       7 of 7 items passed, 831 s
    PASS  routing      6 of 6 items passed, 1564 s
            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   PASS  exceptions   3 of 3 items passed, 2765 s
+   PASS  constrained  19 of 19 items passed, 2766 s
+   PASS  clocks       16 of 16 items passed, 2767 s
+   PASS  sdc          21 of 21 items passed, 2767 s
+   ERROR goals        1 of 2 items passed, 0 s
+           error period_ns: this run measured no figure period_ns; ...
+   SIGNOFF FAIL fec_partition-eco (not signed off): 8 passed; failed: goals; ...
+
+The layout keeps the base's figures: 101,263 placed cells at 60.8%
+utilization, 0 router violations, clock latency 249.7 ps, skew 29.3 ps,
+clock slew 51.5 ps and port registers within 19.2 ps. The die area goal
+passed (33,760 um2, at most 33,761). The ECO's own goal on ``period_ns``
+could not be judged, because that figure comes from the slack check, which
+this run left out, so the run failed on our choice of checks and not on the
+layout. A third run with ``--only slack,goals --out
+build/signoff/fec_partition-eco.goals`` judged it: slack passed again with
+the same figures, and ``period_ns`` passed at 0.8333 (at most 0.8333). The
+die area goal errs in that run for the same reason, so each goal passed in
+one of the two runs and neither run passed both.
 
 Not run or not checked
 ----------------------
 
-- Static IR drop, DRC, LVS, the gate-level simulation and sign-off's own
-  equivalence were not run on the ECO layout. The round adds no cell, so
-  the power grid and fill are unchanged except around the 233 resized cells.
+- Static IR drop and power, DRC, LVS, antennas, the gate-level simulation
+  and sign-off's own equivalence were not run on the ECO layout, so no IR
+  figure is given for it (the base read 0.961% at 869.6 ps in SP3). The round
+  adds no cell, and the grid is the base's.
 - The partition's ECO views (``build/fec_partition_eco/fec_partition*.lib``
   and ``.lef``) were written at 833.3 ps but are judged only through the
   top's ECO runs.
