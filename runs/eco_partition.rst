@@ -44,9 +44,10 @@ fails, but 172 ends lie within 30 ps and 1,199 within 50 ps.
      - +28.3 / +12.5
      - 0 / 0 / 0 / 0
 
-Every near end is a register-to-register path inside a core, 16 to 24 cells
-deep: the survivor state into the upper descent, and the partial sums and
-path metrics into the soft output. The port paths keep more than 148 ps
+All 172 ends within 30 ps are register-to-register paths inside the cores
+(141 in ``g_core[0]``, 31 in ``g_core[1]``), and the worst twenty are 16 to
+24 cells deep: the survivor state into the upper descent, and the partial
+sums and path metrics into the soft output. The port paths keep more than 148 ps
 (``reports/base_func.timing.rpt``):
 
 .. code-block:: text
@@ -73,15 +74,19 @@ destroyed, and the incremental global route and detailed route join them
 again.
 
 The hold step was settled by two trials of the same script on the same
-base copy, run by hand before the round became a make stage:
+base copy, run by hand before the round became a make stage. Their setup
+step named its allowed moves in the router's own terms and resized the same
+233 cells as the round does now.
 
 - With the flow's hold margin of 15 ps the repair added 1,706 hold buffers
-  and resized 125 cells for 70 ends. Those ends all met hold already; they
-  lie under 15 ps only because the flow adds 20 ps of uncertainty at the
-  SRAM inputs. That would have spent over half of the 3% share on padding.
+  and resized 125 cells for 70 ends. Those ends all met hold already. The
+  worst were SRAM inputs, which the flow holds to 20 ps more uncertainty
+  than sign-off, and the rest were flops at 12.5 to 15 ps at FF. That would
+  have spent 60% of the 3% share on padding.
 - With a margin of 5 ps the setup edits broke no hold end, but the repair
   still padded 344 ends that met hold narrowly, with 224 buffers and 52
-  resized cells (508 instances in all). Hold at FF rose by 1 ps.
+  resized cells (508 instances in all). In the flow's view, SRAM margin
+  included, hold at FF rose from +6.9 to +13.5 ps.
 - The round keeps a margin of -0.1 ps, which mends only ends that the setup
   edits break and pads none. No hold edit was needed.
 
@@ -115,7 +120,7 @@ and antenna check found none either.
      - +11.3 ps
    * - setup at SS, shift
      - +4,733.5 ps
-     - -
+     - +4,740.7 ps (own flat-timing run, partition alone)
      - +4,746.1 ps
    * - instances touched
      - -
