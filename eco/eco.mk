@@ -9,7 +9,7 @@ ECO_SCRIPTS := $(CURDIR)/eco
 # Rounds of each level in order, each one eco/ROUND.tcl. A level without rounds takes its base layout
 # over unchanged and is only timed and written at the ECO period.
 ECO_ROUNDS_fec_partition := partition_round1
-ECO_ROUNDS_karpathos_fec :=
+ECO_ROUNDS_karpathos_fec := top_round1
 
 ECO_FLOW_LEVEL_fec_partition := partition
 ECO_FLOW_LEVEL_karpathos_fec := top
