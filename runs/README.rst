@@ -310,3 +310,53 @@ dash means the run did not reach or measure that figure.
      - 0
      - 16,195 (cells), 4,213 (SRAMs)
      - ``signoff_partition.rst``
+   * - EP0
+     - partition, base timed at 833.3 ps
+     - routed base, both modes
+     - +8.0
+     - 0
+     - +28.3 / +12.5
+     - -
+     - -
+     - 20,515
+     - ``eco_partition.rst``
+   * - EP1
+     - partition, ECO round 1 (233 of 101,263 instances resized or swapped)
+     - routed, GDS, views at 833.3 ps
+     - +30.1 (sign-off +36.7)
+     - 0
+     - +28.3 / +12.5 (sign-off +28.9 / +11.3, both modes)
+     - -
+     - 0
+     - 20,516
+     - ``eco_partition.rst``
+   * - SPE0
+     - partition ECO, ``--only`` runs on EP1 (slack, electrical, frozen; layout, clocks, constraints; slack and goals)
+     - no sign-off (``--only``): all judged checks pass, each goal in the run that measures it
+     - +36.7
+     - 0
+     - +28.9 / +11.3, both modes
+     - -
+     - 0
+     - 16,196 (cells)
+     - ``eco_partition.rst``
+   * - ET0
+     - top, T11 at 833.3 ps on the partition's ECO views, no round
+     - routed base
+     - +27.6
+     - 0
+     - +39.9 / +17.3
+     - -
+     - 0
+     - 205,057 (core, partitions included)
+     - ``eco_top.rst``
+   * - ET1
+     - top, ECO round 1 (71 of 13,257 instances resized or swapped)
+     - routed, GDS at 833.3 ps
+     - +37.4 (sign-off +37.8)
+     - 0
+     - +40.3 / +17.3 (sign-off FF +16.9)
+     - -
+     - 0
+     - -
+     - ``eco_top.rst``
