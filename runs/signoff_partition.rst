@@ -25,6 +25,15 @@ at SS / FF in both modes, static drop 0.961% against 1.1%, die area
 33,760.3 um2 against 33,761 um2, SLVT 8.8% (own check), mutants 29 of 30 and
 18 of 20.
 
+After SP4 the bench gained the survivor frame in ``fill`` and the run
+``slow_core`` (``coverage_mutants.rst``). ``signoff run
+signoff/fec_partition.toml --only bench,coverage,mutants,gatesim -j 4 --record
+--out build/signoff/fec_partition.SP4b`` at commit ``07eae86`` then passed all
+four: bench 14 of 14 items, coverage 99.66% of lines and 98.73% of branches,
+mutants 100% (30 of 30) and 90% in control logic (18 of 20), and gate-level
+simulation 20 of 20 items on the synthesized and routed netlists. The
+recorded main figures did not change.
+
 SP3: SIGNOFF PASS on R6
 -----------------------
 
