@@ -360,3 +360,13 @@ dash means the run did not reach or measure that figure.
      - 0
      - -
      - ``eco_top.rst``
+   * - ST4
+     - top, whole sign-off on T11 under the new limits
+     - SIGNOFF PASS (29 checks)
+     - +45.3
+     - 0
+     - +39.0 / +16.9, both modes
+     - -
+     - 0
+     - 2,039 (own cells)
+     - ``signoff_top.rst``

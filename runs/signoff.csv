@@ -18,16 +18,16 @@ fec_partition,wire_length_um,546049
 karpathos_fec,bench_frame_interval_cycles,2731
 karpathos_fec,bench_frame_latency_cycles,18715
 karpathos_fec,bench_ring_latency_max_cycles,7
-karpathos_fec,cell_area_um2,2094.58
+karpathos_fec,cell_area_um2,2039.48
 karpathos_fec,core_area_um2,236226
 karpathos_fec,die_area_um2,236296
 karpathos_fec,excepted_endpoints,6538
 karpathos_fec,exceptions,11
-karpathos_fec,hold_slack_ns,0.02076
+karpathos_fec,hold_slack_ns,0.016855
 karpathos_fec,max_delays_ns,10.8696
 karpathos_fec,period_ns,0.8696
-karpathos_fec,power_mw,625.424
-karpathos_fec,setup_slack_ns,0.004829
+karpathos_fec,power_mw,625.415
+karpathos_fec,setup_slack_ns,0.045339
 karpathos_fec,synth_cells,6356
 karpathos_fec,timed_endpoints,17171
-karpathos_fec,wire_length_um,153746
+karpathos_fec,wire_length_um,153113

@@ -1,6 +1,73 @@
 Sign-off run of the top
 =======================
 
+ST4: whole run on T11 under the new limits
+------------------------------------------
+
+The locked limits now hold the top's static drop to 1.9% (it was 2%) and its
+outline to a goal, ``die_area_um2`` at most 236,300 um2. The top was rebuilt
+as T11 (``top_margin.rst``), which keeps 40 ps of setup for the 1.2 GHz
+revision, on the unchanged partition R6 and its whole run SP4. ``signoff run
+signoff/karpathos_fec.toml -j 12 --record`` started at commit ``f3c5d92``
+(T11's flow since ``070028b``), took 78 minutes on a shared machine, and
+ended:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4538 s
+         note: the deck ran on 489 of the die's 2444 windows; --seed draws others
+         note: 267581 markers lie in 14 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS karpathos_fec: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ST3 (T8)
+     - ST4 (T11)
+   * - setup slack, func, SS / TT / FF
+     - +4.8 / +119.9 / +181.7 ps
+     - +45.3 / +142.5 / +187.6 ps
+   * - hold slack, func and shift, SS / TT / FF
+     - +46.0 / +31.4 / +20.8 ps
+     - +39.0 / +25.8 / +16.9 ps
+   * - setup slack, shift, SS
+     - +4,229.8 ps
+     - +4,102.2 ps
+   * - static IR drop (limit)
+     - 1.57% (2%)
+     - 1.57% (1.9%)
+   * - power on the workload
+     - 625.4 mW
+     - 625.4 mW
+   * - die area (goal)
+     - 236,296 um2 (none)
+     - 236,296 um2 (236,300 um2)
+   * - the top's own cells
+     - 2,094.6 um2
+     - 2,039.5 um2, 13,257 placed
+   * - DRC, router, LVS
+     - 0 judged markers on 489 windows, 0, pass
+     - 0 judged markers on 489 windows, 0, pass
+   * - coverage
+     - 99.6% lines, 98.8% branches
+     - 99.74% lines, 99.07% branches
+   * - mutants
+     - 27 of 30, 17 of 20 in control logic
+     - 28 of 30, 18 of 20 in control logic
+   * - SLVT share (own check)
+     - 6.3%
+     - 7.4%
+
+The bench of this run has the survivor frame in ``fill`` and the run
+``slow_core`` (14 items). The project's own checks on R6 and T11 (``make
+own-checks``) all pass: flat timing +34.2 ps of setup at SS (a scan end of
+P3 at the top's south pins, against +42.1 ps for the top alone by the
+partition's views), hold +14.1 ps at SS and +12.5 ps at FF; scan shift
+through every chain; the four-state reset; port register skew.
+
 ST3: whole run on T8
 --------------------
 
