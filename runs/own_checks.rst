@@ -10,8 +10,50 @@ fails on a miss and also when it cannot run (a missing file, a session or
 simulation that exits early or times out, a report line it cannot read).
 Results go to ``build/own_checks/``.
 
-Latest run: R6 and T8
----------------------
+Base R6 and T11, and the ECO revision
+-------------------------------------
+
+``make own-checks`` on R6 and T11 (commit ``070028b``) took 5 min 32 s, and
+``make own-checks REVISION=eco`` on the ECO layouts (partition round 1, top
+round 1, at 833.3 ps, commit ``cf3c0ae``) 6 min 23 s, on a machine
+shared with whole sign-off runs. Every check passed in both. The ECO run adds
+the count of touched instances against 3% of each level's base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - base (R6, T11), 869.6 ps
+     - ECO revision, 833.3 ps
+   * - ``flat-timing``
+     - PASS. Flat setup +34.2 ps at SS (func; a scan end of P3 at the top's
+       south pins), hold +14.1 ps at SS and +12.5 ps at FF; FF setup
+       +192.5 ps; shift setup +3,981.5 ps. The top alone on the partition's
+       views: setup +42.1 ps, hold +39.9 / +17.3 ps
+     - PASS. Flat setup +30.1 ps at SS (func; a path inside a partition, as
+       the partition alone), hold +14.9 ps at SS and +12.5 ps at FF; FF setup
+       +181.5 ps. The top alone on the ECO views: setup +33.6 ps, hold
+       +40.3 / +17.3 ps
+   * - ``scan-shift``
+     - PASS, every chain of both levels
+     - PASS, every chain of both levels
+   * - ``reset-four-state``
+     - PASS, 4 runs
+     - PASS, 4 runs
+   * - ``slvt-share``
+     - PASS. Partition 8,866 of 101,263 cells (8.8%), top 977 of 13,257
+       (7.4%)
+     - PASS. Partition 8,965 of 101,263 (8.9%), top 980 of 13,257 (7.4%)
+   * - ``port-skew``
+     - PASS. Worst port register 13.2 ps off the mean arrival (top, SS,
+       ``clk_core``, window 43.5 ps)
+     - PASS. Worst 13.3 ps (top, SS, ``clk_core``, window 41.7 ps)
+   * - ``eco-count``
+     - -
+     - PASS. Partition 233 of 101,263 (0.23%), top 71 of 13,257 (0.54%)
+
+Run on R6 and T8
+----------------
 
 ``make own-checks`` on the routed build of R6 (partition) and T8 (top), from
 commit ``94b537a``, took 3 min 31 s; all five passed.
