@@ -10,6 +10,12 @@ synth = "build/fec_partition/synth.v"
 def = "build/fec_partition_eco/final.def"
 gds = "build/fec_partition_eco/final.gds"
 
+# POWER
+# The bench runs the core clock at the period that design.json gives for the base, so the workload
+# is told the ECO's period, at which its activity is signed off.
+[power]
+workload = "test=workload +period_ns=0.8333"
+
 # FROZEN DESIGN
 [frozen]
 start = "build/fec_partition/final.def"

@@ -18,6 +18,12 @@ gds = "build/fec_partition_eco/final.gds"
 lib = { slow = "build/fec_partition_eco/fec_partition_ss.lib", typical = "build/fec_partition_eco/fec_partition_tt.lib", fast = "build/fec_partition_eco/fec_partition_ff.lib" }
 report = "build/signoff/fec_partition-eco/report.json"
 
+# POWER
+# The bench runs the core clock at the period that design.json gives for the base, so the workload
+# is told the ECO's period, at which its activity is signed off.
+[power]
+workload = "test=workload +period_ns=0.8333"
+
 # FROZEN DESIGN
 [frozen]
 start = "build/karpathos_fec/final.def"
