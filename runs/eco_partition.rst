@@ -251,3 +251,30 @@ Not run or not checked
   and ``.lef``) were written at 833.3 ps but are judged only through the
   top's ECO runs.
 - No second round was needed, so none was written.
+
+Whole runs
+----------
+
+SPE1: ``signoff run signoff/fec_partition.toml -D revision=eco -j 10
+--record`` on round 1, started at commit ``38b37bb``, took 61 minutes. Every
+check passed but two:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 693 s
+   PASS  drc          3 of 3 items passed, 3434 s
+   FAIL  power        3 of 4 items passed, 3544 s
+           fail period/clk_core: the workload test=workload runs clk_core at 0.87 ns, and
+           the mode func signs it off at 0.8333 ns; pass the bench that period in power.workload
+   ERROR ir           0 of 1 items passed, 3544 s
+           error run: the workload's power is not known (...)
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF FAIL fec_partition-eco (not signed off): 27 passed; failed: power, ir
+
+The bench takes the core period from ``design.json``, which gives the base's
+869.6 ps, so the workload's activity was not taken at the ECO's clock. The
+ECO configuration now passes the workload ``+period_ns=0.8333`` under
+``[power]`` (commit ``3552c03``), and the run is repeated as SPE2. Its other
+figures: setup +36.7 ps and hold +11.3 ps (``period_ns`` 0.8333), equivalence,
+frozen (6 of 6), gate-level simulation (20 of 20), DRC, LVS and routing
+passed; the die area goal and the period goal both passed.
