@@ -256,7 +256,7 @@ Whole runs
 ----------
 
 SPE1: ``signoff run signoff/fec_partition.toml -D revision=eco -j 10
---record`` on round 1, started at commit ``38b37bb``, took 61 minutes. Every
+--record`` on round 1, started at commit ``a159cf5``, took 61 minutes. Every
 check passed but two:
 
 .. code-block:: text

@@ -15,6 +15,21 @@ fec_partition,setup_slack_ns,0.051635
 fec_partition,synth_cells,87472
 fec_partition,timed_endpoints,122948
 fec_partition,wire_length_um,546049
+fec_partition-eco,bench_frame_interval_cycles,2731
+fec_partition-eco,bench_frame_latency_cycles,18715
+fec_partition-eco,bench_ring_latency_max_cycles,7
+fec_partition-eco,cell_area_um2,16195.6
+fec_partition-eco,core_area_um2,33760.3
+fec_partition-eco,die_area_um2,33760.3
+fec_partition-eco,excepted_endpoints,49160
+fec_partition-eco,exceptions,5
+fec_partition-eco,hold_slack_ns,0.011302
+fec_partition-eco,max_delays_ns,10.8333
+fec_partition-eco,period_ns,0.8333
+fec_partition-eco,setup_slack_ns,0.036744
+fec_partition-eco,synth_cells,87472
+fec_partition-eco,timed_endpoints,122948
+fec_partition-eco,wire_length_um,546211
 karpathos_fec,bench_frame_interval_cycles,2731
 karpathos_fec,bench_frame_latency_cycles,18715
 karpathos_fec,bench_ring_latency_max_cycles,7
