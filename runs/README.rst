@@ -370,3 +370,23 @@ dash means the run did not reach or measure that figure.
      - 0
      - 2,039 (own cells)
      - ``signoff_top.rst``
+   * - SPE1
+     - partition ECO, whole sign-off on EP1
+     - signed off: FAIL (power and ir: the workload ran at the base's period)
+     - +36.7
+     - 0
+     - +28.9 / +11.3, both modes
+     - -
+     - 0
+     - 16,196 (cells)
+     - ``eco_partition.rst``
+   * - SPE2
+     - partition ECO, whole sign-off on EP1, workload at 833.3 ps
+     - SIGNOFF PASS (29 checks)
+     - +36.7
+     - 0
+     - +28.9 / +11.3, both modes
+     - -
+     - 0
+     - 16,196 (cells)
+     - ``eco_partition.rst``

@@ -278,3 +278,52 @@ ECO configuration now passes the workload ``+period_ns=0.8333`` under
 figures: setup +36.7 ps and hold +11.3 ps (``period_ns`` 0.8333), equivalence,
 frozen (6 of 6), gate-level simulation (20 of 20), DRC, LVS and routing
 passed; the die area goal and the period goal both passed.
+
+SPE2: the same run with the workload at 833.3 ps, at commit ``3552c03``,
+``-j 12``, 54 minutes:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 624 s
+   PASS  drc          3 of 3 items passed, 2485 s
+   PASS  power        4 of 4 items passed, 2892 s
+   PASS  ir           2 of 2 items passed, 3198 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS fec_partition-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SP4 (base, 869.6 ps)
+     - SPE2 (ECO, 833.3 ps)
+   * - setup slack, func, SS / FF
+     - +51.6 / +296.2 ps
+     - +36.7 / +277.8 ps
+   * - setup slack, shift, SS / FF
+     - +4,746.4 / +4,861.4 ps
+     - +4,746.1 / +4,861.1 ps
+   * - hold slack, func and shift, SS / FF
+     - +28.9 / +11.3 ps
+     - +28.9 / +11.3 ps
+   * - static IR drop (limit 1.1%)
+     - 0.961%
+     - 1.002%
+   * - power on the workload
+     - 103.9 mW
+     - 107.5 mW
+   * - instances changed against the base (frozen)
+     - -
+     - 0 added, 0 removed, 233 resized, 7 of them moved; 650 nets rerouted
+   * - SLVT share (own check)
+     - 8.8%
+     - 8.9%
+   * - DRC, router, LVS
+     - 0, 0, pass
+     - 0, 0, pass
+   * - coverage, mutants
+     - 99.66% / 98.73%, 30 of 30, 18 of 20 (SP4b)
+     - 99.66% / 98.73%, 30 of 30, 18 of 20
+
+The drop rose with the clock and the resized cells from 0.961% to 1.002%,
+inside the partition's 1.1% share.

@@ -26,6 +26,7 @@ fec_partition-eco,exceptions,5
 fec_partition-eco,hold_slack_ns,0.011302
 fec_partition-eco,max_delays_ns,10.8333
 fec_partition-eco,period_ns,0.8333
+fec_partition-eco,power_mw,107.549
 fec_partition-eco,setup_slack_ns,0.036744
 fec_partition-eco,synth_cells,87472
 fec_partition-eco,timed_endpoints,122948
