@@ -390,3 +390,13 @@ dash means the run did not reach or measure that figure.
      - 0
      - 16,196 (cells)
      - ``eco_partition.rst``
+   * - STE0
+     - top ECO, every check but DRC on ET1 over SPE2
+     - no sign-off (``--only``): 29 passed, DRC not run
+     - +37.8
+     - 0
+     - +39.4 / +16.9, both modes
+     - -
+     - 0
+     - -
+     - ``eco_top.rst``

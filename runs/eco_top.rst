@@ -78,4 +78,31 @@ were destroyed and routed again with no violation.
   shift through all chains, the four-state reset, port register skew, the
   SLVT share (8.9% partition, 7.4% top) and both 3% counts pass.
 
-The whole sign-off run of the revision is STE1 in ``signoff_top.rst``.
+STE0: every check but DRC
+-------------------------
+
+Once the partition's ECO had passed its whole run (SPE2), ``signoff run
+signoff/karpathos_fec.toml -D revision=eco --only <every check but drc> -j 14
+--record --out build/signoff/karpathos_fec-eco.nodrc`` ran on round 1 at
+commit ``4954e1c`` in 27 minutes. It is no sign-off, as ``--only`` makes it:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 252 s
+   PASS  slack        36 of 36 items passed, 473 s
+   PASS  gatesim      20 of 20 items passed, 604 s
+   PASS  power        4 of 4 items passed, 997 s
+   PASS  lvs          7 of 7 items passed, 1247 s
+   PASS  ir           2 of 2 items passed, 1336 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PARTIAL karpathos_fec-eco (not signed off): 29 passed; not applicable:
+         antenna, rebuilt, faults, record; not run: drc
+
+Figures at 833.3 ps: setup func SS +37.8 ps, FF +169.4 ps; shift SS
++4,103.8 ps, FF +4,697.6 ps; hold +39.4 ps at SS and +16.9 ps at FF in both
+modes; static drop 1.62% (limit 1.9%) at 647.5 mW; frozen counts 66 cells
+resized (40 of them moved), none added or removed, and 162 nets rerouted;
+mutants 28 of 30 and 18 of 20. The whole run, with DRC (about 75 minutes at
+the top), has not been made yet, so the ECO revision is not signed off at
+the top.

@@ -47,3 +47,19 @@ karpathos_fec,setup_slack_ns,0.045339
 karpathos_fec,synth_cells,6356
 karpathos_fec,timed_endpoints,17171
 karpathos_fec,wire_length_um,153113
+karpathos_fec-eco,bench_frame_interval_cycles,2731
+karpathos_fec-eco,bench_frame_latency_cycles,18715
+karpathos_fec-eco,bench_ring_latency_max_cycles,7
+karpathos_fec-eco,cell_area_um2,2042.75
+karpathos_fec-eco,core_area_um2,236226
+karpathos_fec-eco,die_area_um2,236296
+karpathos_fec-eco,excepted_endpoints,6538
+karpathos_fec-eco,exceptions,11
+karpathos_fec-eco,hold_slack_ns,0.016856
+karpathos_fec-eco,max_delays_ns,10.8333
+karpathos_fec-eco,period_ns,0.8333
+karpathos_fec-eco,power_mw,647.471
+karpathos_fec-eco,setup_slack_ns,0.03775
+karpathos_fec-eco,synth_cells,6356
+karpathos_fec-eco,timed_endpoints,17171
+karpathos_fec-eco,wire_length_um,153226
