@@ -127,7 +127,9 @@ $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/final.
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(PARTITION_DIR)/final.gds $(TOP_DIR)/gds.stamp
 	$(call stream_gds,$(TOP_DIR),$(TOP),$(PARTITION_DIR)/$(PARTITION).lef,$(PARTITION_DIR)/final.gds)
 
-$(PARTITION_DIR)/scan_chains.rpt: $(PARTITION_DIR)/2_place.odb ;
+# The placement stage stitches the chains and writes their report and order beside its database.
+$(PARTITION_DIR)/scan_chains.rpt $(PARTITION_DIR)/scan_chains.order: $(PARTITION_DIR)/2_place.odb ;
+$(TOP_DIR)/scan_chains.rpt $(TOP_DIR)/scan_chains.order: $(TOP_DIR)/2_place.odb ;
 
 $(PARTITION_DIR)/%.def: $(PARTITION_DIR)/%.odb ;
 $(TOP_DIR)/%.def: $(TOP_DIR)/%.odb ;
