@@ -36,7 +36,7 @@ EQ_NETLIST_karpathos_fec ?= $(BUILD)/karpathos_fec/final.v
 FINAL_fec_partition ?= $(addprefix $(BUILD)/fec_partition/,final.def final.gds)
 FINAL_karpathos_fec ?= $(addprefix $(BUILD)/karpathos_fec/,final.def final.gds)
 VIEWS_fec_partition ?= $(addprefix $(BUILD)/fec_partition/,fec_partition.lef fec_partition_ss.lib fec_partition_tt.lib fec_partition_ff.lib)
-SIGNOFF_SCRIPTS ?= check-floorplan own-checks
+SIGNOFF_SCRIPTS ?= check-floorplan signoff-own-checks
 
 .PHONY: flow-gate $(addprefix flow-gate-,$(LEVELS))
 .PHONY: all ci signoff-ci model model-test unit bench four-state synth synth-units early signoff equivalence handoff clean FORCE
