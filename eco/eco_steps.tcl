@@ -23,6 +23,36 @@ proc eco_extract {stage} {
   report_stage_hold $stage {SS FF}
 }
 
+# ROUND
+# A round opens on the database before it: the place-and-route tool's own settings where the make
+# include names a hook, the stage reports of the start, the flow's cell and layer settings, a snapshot
+# of every instance, and incremental global routing. It returns the snapshot.
+proc eco_round_open {stage} {
+  eco_load $::env(ECO_INPUT)
+  if {[info exists ::env(PNR_HOOK)]} {
+    uplevel #0 [list source $::env(PNR_HOOK)]
+  }
+  eco_extract ${stage}_start
+  set_dont_use $::flow_dont_use
+  set_routing_layers -signal $::min_routing_layer-$::max_routing_layer \
+    -clock $::min_clock_layer-$::max_routing_layer
+  foreach {layer adjustment} $::layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  set snapshot [eco_snapshot]
+  global_route -start_incremental
+  return $snapshot
+}
+
+# A round closes by legalizing and rerouting what its edits touched, then saves and extracts.
+proc eco_round_close {stage snapshot start} {
+  eco_legalize $snapshot
+  eco_reroute $snapshot $stage
+  puts "round: [expr {[clock seconds] - $start}] s"
+  eco_save $stage
+  eco_extract $stage
+}
+
 # CHANGES
 # Name, master and place of every instance before the edits.
 proc eco_snapshot {} {

@@ -4,16 +4,8 @@ source $::env(FLOW_DIR)/$::env(FLOW_LEVEL)/settings.tcl
 source $::env(ECO_SCRIPTS)/eco_steps.tcl
 
 set stage partition_round1
-eco_load $::env(ECO_INPUT)
-eco_extract ${stage}_start
-set_dont_use $flow_dont_use
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-set snapshot [eco_snapshot]
+set snapshot [eco_round_open $stage]
 set start [clock seconds]
-global_route -start_incremental
 
 # SETUP REPAIR
 # At 833.3 ps the base keeps 8 ps, and its 172 ends within 30 ps are all reg-to-reg paths of the cores.
@@ -27,10 +19,4 @@ repair_timing -setup -setup_margin 30 -skip_pin_swap -skip_gate_cloning -skip_bu
 repair_timing -hold -hold_margin -0.1
 puts "repair: [expr {[clock seconds] - $start}] s"
 
-# LEGALIZE AND ROUTE
-eco_legalize $snapshot
-eco_reroute $snapshot $stage
-puts "round: [expr {[clock seconds] - $start}] s"
-
-eco_save $stage
-eco_extract $stage
+eco_round_close $stage $snapshot $start

@@ -5,20 +5,8 @@ source $::env(FLOW_DIR)/top/ports.tcl
 source $::env(ECO_SCRIPTS)/eco_steps.tcl
 
 set stage top_round1
-eco_load $::env(ECO_INPUT)
-# The place-and-route tool's own settings, where the make include names a hook.
-if {[info exists ::env(PNR_HOOK)]} {
-  source $::env(PNR_HOOK)
-}
-eco_extract ${stage}_start
-set_dont_use $flow_dont_use
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-set snapshot [eco_snapshot]
+set snapshot [eco_round_open $stage]
 set start [clock seconds]
-global_route -start_incremental
 
 # SETUP REPAIR
 # On the partition's ECO views the base top keeps about 28 ps at 833.3 ps, all of it on the paths
@@ -32,10 +20,4 @@ repair_timing -setup -setup_margin 40 -skip_pin_swap -skip_gate_cloning -skip_bu
 repair_timing -hold -hold_margin -0.1
 puts "repair: [expr {[clock seconds] - $start}] s"
 
-# LEGALIZE AND ROUTE
-eco_legalize $snapshot
-eco_reroute $snapshot $stage
-puts "round: [expr {[clock seconds] - $start}] s"
-
-eco_save $stage
-eco_extract $stage
+eco_round_close $stage $snapshot $start
