@@ -400,3 +400,23 @@ dash means the run did not reach or measure that figure.
      - 0
      - -
      - ``eco_top.rst``
+   * - RL1
+     - partition ECO, ``--release`` whole run, clean clone of ``28c5a0a``
+     - SIGNOFF PASS (30 checks), release bars
+     - +36.7
+     - 0
+     - +28.9 / +11.3, both modes
+     - -
+     - 0
+     - 16,196 (cells)
+     - ``release.rst``
+   * - RL2
+     - top ECO, ``--release`` whole run on RL1, clean clone of ``28c5a0a``
+     - SIGNOFF PASS (31 checks), release bars
+     - +37.8
+     - 0
+     - +39.4 / +16.9, both modes
+     - -
+     - 0
+     - 2,043 (cells)
+     - ``release.rst``

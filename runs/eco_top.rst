@@ -106,3 +106,15 @@ resized (40 of them moved), none added or removed, and 162 nets rerouted;
 mutants 28 of 30 and 18 of 20. The whole run, with DRC (about 75 minutes at
 the top), has not been made yet, so the ECO revision is not signed off at
 the top.
+
+RL2: the whole run
+------------------
+
+The top's whole ECO run, DRC included, was made as its release run RL2
+(``release.rst``): ``signoff run signoff/karpathos_fec.toml -D revision=eco
+-j 12 --release`` in a clean clone of ``28c5a0a``, on the partition's release
+run RL1, 71 minutes, SIGNOFF PASS with 31 checks. Its figures equal STE0's:
+setup func SS +37.8 ps, hold +39.4 ps at SS and +16.9 ps at FF in both
+modes, static drop 1.62%, 647.5 mW, frozen 66 resized (40 moved), none added
+or removed, 162 nets rerouted. DRC: 0 judged markers on the 489 of 2,444
+windows that sign-off draws, as at the base (ST4).
