@@ -103,9 +103,8 @@ Figures at 833.3 ps: setup func SS +37.8 ps, FF +169.4 ps; shift SS
 +4,103.8 ps, FF +4,697.6 ps; hold +39.4 ps at SS and +16.9 ps at FF in both
 modes; static drop 1.62% (limit 1.9%) at 647.5 mW; frozen counts 66 cells
 resized (40 of them moved), none added or removed, and 162 nets rerouted;
-mutants 28 of 30 and 18 of 20. The whole run, with DRC (about 75 minutes at
-the top), has not been made yet, so the ECO revision is not signed off at
-the top.
+mutants 28 of 30 and 18 of 20. The whole run with DRC followed as the
+release run RL2 (below).
 
 RL2: the whole run
 ------------------
