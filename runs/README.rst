@@ -420,3 +420,23 @@ dash means the run did not reach or measure that figure.
      - 0
      - 2,043 (cells)
      - ``release.rst``
+   * - RL3
+     - partition base, ``--release`` whole run, clean clone of ``28c5a0a``
+     - SIGNOFF PASS (29 checks), release bars
+     - +51.6
+     - 0
+     - +28.9 / +11.3, both modes
+     - -
+     - 0
+     - 16,195 (cells)
+     - ``release.rst``
+   * - RL4
+     - top base, ``--release`` whole run on RL3, clean clone of ``28c5a0a``
+     - SIGNOFF PASS (30 checks), release bars
+     - +45.3
+     - 0
+     - +39.0 / +16.9, both modes
+     - -
+     - 0
+     - 2,039 (cells)
+     - ``release.rst``
