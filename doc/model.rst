@@ -59,7 +59,7 @@ With a scale of 5 a noiseless symbol is 5 and the range saturates at an
 amplitude of 1.4. The scale was chosen from the runs below (``ber.py`` with
 ``--scale``, 200 frames a point, reset weights). A finer scale decodes clearly
 worse. A scale of 6 decodes a little better still, but at 3.0 dB it saturates
-about 44% of the symbols against 30% for 5, and we kept 5 so that the input
+about 44% of the symbols against 30% for 5; the model keeps 5, with which the input
 uses more of its range.
 
 .. list-table::
@@ -293,7 +293,7 @@ Behaviour worth knowing
 
 - A core LLR saturates at 31, and so does the penalty of a single bit. For a
   noiseless codeword with ``|R'|`` of 8 or more, every competing candidate
-  costs 31, and in the codewords we tried the list kept codewords at distance
+  costs 31, and in the codewords tried the list kept codewords at distance
   32 and 64 rather than the nearest ones at distance 4. No bit is then uncontested, and every bit gets
   ``W = (31 - |R'|) d`` before clamping.
 - A noiseless codeword with ``|R'|`` of 7 or less keeps three competitors at

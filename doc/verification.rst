@@ -12,7 +12,7 @@ Bench
 -----
 
 The bench has a source on ``llr_in``, a sink on ``dec_out``, an agent on the
-ring and a reference of everything that the interface lets us predict: the
+ring and a reference of everything that the interface lets the bench predict: the
 framing of the input, the order of the output frames, the hub and partition
 counters and the register values. Every port is sampled on the falling edge
 of its clock, where the design's outputs and the bench's inputs have settled
