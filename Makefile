@@ -22,11 +22,11 @@ UNITS_karpathos_fec := top_reset top_llr_input top_distributor top_spine top_col
 
 include tools/tools.mk
 -include flow/flow.mk
+-include eco/eco.mk
 -include scripts/checks.mk
 -include scripts/signoff.mk
 -include scripts/handoff.mk
 -include scripts/ci.mk
--include eco/eco.mk
 
 # Files that the physical flow writes for each level. flow/flow.mk may name others.
 EARLY_fec_partition ?= $(BUILD)/fec_partition/2_place.def
@@ -36,7 +36,6 @@ EQ_NETLIST_karpathos_fec ?= $(BUILD)/karpathos_fec/final.v
 FINAL_fec_partition ?= $(addprefix $(BUILD)/fec_partition/,final.def final.gds)
 FINAL_karpathos_fec ?= $(addprefix $(BUILD)/karpathos_fec/,final.def final.gds)
 VIEWS_fec_partition ?= $(addprefix $(BUILD)/fec_partition/,fec_partition.lef fec_partition_ss.lib fec_partition_tt.lib fec_partition_ff.lib)
-SIGNOFF_SCRIPTS ?= check-floorplan signoff-own-checks
 
 .PHONY: flow-gate $(addprefix flow-gate-,$(LEVELS))
 .PHONY: all ci signoff-ci model model-test unit bench four-state synth synth-units early signoff equivalence handoff clean FORCE

@@ -31,9 +31,18 @@ report_stage_hold $name {SS FF}
 
 # Ends near the target, for the size of the next round
 set out [open $reports/$name.near.rpt w]
-foreach limit {0 10 20 30 40 50} {
+foreach limit {0 10 20 30 40 50 60 80} {
   set ends [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $limit]]
   puts $out [format "setup_ends_under_%d_ps %d" $limit $ends]
   puts "$name: [format %6d $ends] ends under $limit ps"
+}
+close $out
+
+# Every end within 80 ps, with its start, for scripts/eco_paths.py to sort by unit
+set out [open $reports/$name.ends.tsv w]
+puts $out "slack_ps\tdepth\tstart\tend"
+foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 80] {
+  puts $out [format "%.1f\t%d\t%s\t%s" [sta::time_sta_ui [$path_end slack]] [path_depth $path_end] \
+    [get_full_name [$path_end startpoint]] [get_full_name [$path_end endpoint]]]
 }
 close $out

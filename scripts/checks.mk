@@ -1,8 +1,9 @@
 # PROJECT'S OWN SIGN-OFF CHECKS
 # Each target reads the routed build of both levels of one revision, fails on a miss, and fails
 # when it cannot run. REVISION=base reads build/LEVEL at the base clock and writes to
-# build/own_checks/<check>/; REVISION=eco reads build/LEVEL_eco at the ECO clock, writes to
-# build/signoff/own_checks-eco/<check>/ and adds the count of the instances that the ECO touched.
+# build/own_checks/<check>/. REVISION=eco and REVISION=grade read build/LEVEL_REVISION at the
+# revision's clock, write to build/signoff/own_checks-REVISION/<check>/ and add the count of the
+# instances that the revision's rounds and those before them touched since the base.
 REVISION ?= base
 OWN_CHECKS := flat-timing scan-shift reset-four-state slvt-share port-skew
 OWN_CHECK_LEVELS := fec_partition karpathos_fec
@@ -12,14 +13,14 @@ OWN_CHECKS_DIR := $(BUILD)/own_checks
 CHECK_DIR_fec_partition = $(BUILD)/fec_partition
 CHECK_DIR_karpathos_fec = $(BUILD)/karpathos_fec
 CHECK_PERIOD_PS = $(CORE_PERIOD_PS)
-else ifeq ($(REVISION),eco)
-OWN_CHECKS_DIR := $(BUILD)/signoff/own_checks-eco
-CHECK_DIR_fec_partition = $(ECO_DIR_fec_partition)
-CHECK_DIR_karpathos_fec = $(ECO_DIR_karpathos_fec)
-CHECK_PERIOD_PS = $(ECO_PERIOD_PS)
+else ifneq ($(filter eco grade,$(REVISION)),)
+OWN_CHECKS_DIR := $(BUILD)/signoff/own_checks-$(REVISION)
+CHECK_DIR_fec_partition = $(call revision_dir,$(REVISION),fec_partition)
+CHECK_DIR_karpathos_fec = $(call revision_dir,$(REVISION),karpathos_fec)
+CHECK_PERIOD_PS = $(REVISION_PERIOD_$(REVISION))
 OWN_CHECKS += eco-count
 else
-$(error REVISION is base or eco, not $(REVISION))
+$(error REVISION is base, eco or grade, not $(REVISION))
 endif
 CHECK_FOLDERS = --partition-dir $(CHECK_DIR_fec_partition) --top-dir $(CHECK_DIR_karpathos_fec)
 
@@ -84,12 +85,12 @@ port-skew:
 	  | tee $(OWN_CHECKS_DIR)/port_skew.txt; exit $${PIPESTATUS[0]}
 
 # ECO DISTURBANCE
-# Instances that the rounds of each level touched, at most 3% of the base's placed cells.
+# Instances that the rounds of each level touched since the base, at most 3% of the base's placed cells.
 # It reads the layouts as built, like the other checks, and builds nothing.
 eco-count:
 	@mkdir -p $(OWN_CHECKS_DIR)
 	@( status=0; \
 	$(foreach level,$(OWN_CHECK_LEVELS),echo "== $(level)"; \
-	  $(PYTHON) scripts/eco_count.py --limit-percent $(ECO_TOUCH_LIMIT_PERCENT) $(call eco_count_layouts,$(level)) || status=1; ) \
+	  $(PYTHON) scripts/eco_count.py --limit-percent $(ECO_TOUCH_LIMIT_PERCENT) $(call eco_count_layouts,$(level),$(REVISION)) || status=1; ) \
 	exit $$status ) 2>&1 | tee $(OWN_CHECKS_DIR)/eco_count.txt; \
 	exit $${PIPESTATUS[0]}

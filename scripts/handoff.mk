@@ -1,15 +1,17 @@
 # HAND-OFF VIEWS
-# Both revisions are handed over side by side, each level in build/handoff/<revision>/<level>/. The ECO
-# revision is read from the folders that eco/eco.mk builds, with the file names of the base, and takes
-# its period from there.
+# The three revisions are handed over side by side, each level in build/handoff/<revision>/<level>/.
+# The ECO revision and the grade are read from the folders that eco/eco.mk builds, with the file
+# names of the base, and take their periods from there.
 .SECONDEXPANSION:
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_tmp
-HANDOFF_REVISIONS := base eco
+HANDOFF_REVISIONS := base eco grade
 HANDOFF_PERIOD_base := 869.6
 HANDOFF_PERIOD_eco = $(ECO_PERIOD_PS)
+HANDOFF_PERIOD_grade = $(GRADE_PERIOD_PS)
 HANDOFF_SUFFIX_base :=
 HANDOFF_SUFFIX_eco := _eco
+HANDOFF_SUFFIX_grade := _grade
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_CORNER_ss := SS
 HANDOFF_CORNER_tt := TT
@@ -108,19 +110,25 @@ $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(filter-out $(TOP),$(LE
 $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_top_views,$(revision),$(TOP))))
 
 # ECO SCRIPTS AND RECORDS
-HANDOFF_ECO_FILES = $(addprefix $(HANDOFF_DIR)/eco/,$(wildcard eco/*.tcl) $(wildcard runs/eco_*.rst))
+# A revision made by ECO carries the round scripts that it is built from, those of the revisions
+# before it included, and the records of its rounds.
+HANDOFF_ECO_COMMON := eco/eco.mk eco/eco_steps.tcl eco/timing.tcl
+HANDOFF_ECO_SOURCES_eco := $(HANDOFF_ECO_COMMON) $(foreach level,$(LEVELS),eco/$(ECO_ROUNDS_eco_$(level)).tcl) \
+  runs/eco_partition.rst runs/eco_top.rst
+HANDOFF_ECO_SOURCES_grade := $(HANDOFF_ECO_SOURCES_eco) $(foreach level,$(LEVELS),eco/$(ECO_ROUNDS_grade_$(level)).tcl) \
+  runs/eco_grade.rst
+handoff_eco_files = $(addprefix $(HANDOFF_DIR)/$(1)/,$(HANDOFF_ECO_SOURCES_$(1)))
 
-$(HANDOFF_DIR)/eco/eco/%.tcl: eco/%.tcl
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF_DIR)/eco/runs/%.rst: runs/%.rst
-	@mkdir -p $(@D)
-	cp $< $@
+define handoff_eco_rules
+$(call handoff_eco_files,$(1)): $(HANDOFF_DIR)/$(1)/%: %
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+$(foreach revision,eco grade,$(eval $(call handoff_eco_rules,$(revision))))
 
 # REVISIONS
 # Each revision ends with a list of its files and their checksums, and with the pin tables checked
-# against its abstracts, since the pins are frozen for both revisions.
+# against its abstracts, since the pins are frozen for every revision.
 $(addprefix handoff-,$(HANDOFF_REVISIONS)): handoff-%: $(HANDOFF_DIR)/%/manifest.txt
 	@for level in $(LEVELS); do \
 	  $(PYTHON) scripts/pin_table.py --check $(HANDOFF_DIR)/$*/$$level/$$level.lef doc/pins_$$level.rst || exit 1; \
@@ -128,14 +136,10 @@ $(addprefix handoff-,$(HANDOFF_REVISIONS)): handoff-%: $(HANDOFF_DIR)/%/manifest
 
 $(addprefix handoff-,$(LEVELS)): handoff-%: $$(foreach revision,$$(HANDOFF_REVISIONS),$$(call handoff_files,$$(revision),$$*))
 
-$(HANDOFF_DIR)/base/manifest.txt: $(foreach level,$(LEVELS),$(call handoff_files,base,$(level)))
-$(HANDOFF_DIR)/eco/manifest.txt: $(foreach level,$(LEVELS),$(call handoff_files,eco,$(level))) $(HANDOFF_ECO_FILES)
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(HANDOFF_DIR)/$(revision)/manifest.txt: \
+  $(foreach level,$(LEVELS),$(call handoff_files,$(revision),$(level))) $(call handoff_eco_files,$(revision))))
 
 $(addprefix $(HANDOFF_DIR)/,$(addsuffix /manifest.txt,$(HANDOFF_REVISIONS))): $(HANDOFF_DIR)/%/manifest.txt:
-	@if [ $* = eco ]; then \
-	  test -n "$(filter %.tcl,$(HANDOFF_ECO_FILES))" || { echo "handoff: no ECO scripts in eco/" >&2; exit 1; }; \
-	  test -n "$(filter %.rst,$(HANDOFF_ECO_FILES))" || { echo "handoff: no round records runs/eco_*.rst" >&2; exit 1; }; \
-	fi
 	@{ echo "revision $*"; \
 	  echo "clk_core period $(HANDOFF_PERIOD_$*) ps"; \
 	  echo "commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with local changes')"; \
