@@ -94,3 +94,28 @@ eco-count:
 	  $(PYTHON) scripts/eco_count.py --limit-percent $(ECO_TOUCH_LIMIT_PERCENT) $(call eco_count_layouts,$(level),$(REVISION)) || status=1; ) \
 	exit $$status ) 2>&1 | tee $(OWN_CHECKS_DIR)/eco_count.txt; \
 	exit $${PIPESTATUS[0]}
+
+# RELEASED LAYOUTS
+# Every revision's routed layout of both levels, bit for bit as released. runs/layouts.sha256 is
+# written by layout-hashes-list from a release build in a clean clone, and only then.
+RELEASED_LAYOUTS := $(foreach level,$(OWN_CHECK_LEVELS),$(foreach revision,base eco grade,\
+  build/$(level)$(if $(filter base,$(revision)),,_$(revision))/final.def))
+
+.PHONY: layout-hashes layout-hashes-list layout-hashes-test
+layout-hashes: $(addprefix $(CURDIR)/,$(RELEASED_LAYOUTS))
+	$(PYTHON) scripts/layout_hashes.py runs/layouts.sha256
+
+layout-hashes-list: $(addprefix $(CURDIR)/,$(RELEASED_LAYOUTS))
+	@{ echo "# SHA-256 of each revision's final.def as released, written by make layout-hashes-list"; \
+	  echo "# from the release build of commit $$(git rev-parse --short HEAD) in a clean clone"; \
+	  sha256sum $(RELEASED_LAYOUTS); } > runs/layouts.sha256
+	@cat runs/layouts.sha256
+
+# The comparison must fail on a changed, a missing and an unreadable entry.
+layout-hashes-test:
+	@$(PYTHON) scripts/layout_hashes.py tests/cases/layout_hashes/same.sha256 --root tests/cases/layout_hashes
+	@for list in changed missing unreadable; do \
+	  if $(PYTHON) scripts/layout_hashes.py tests/cases/layout_hashes/$$list.sha256 --root tests/cases/layout_hashes; then \
+	    echo "FAIL layout-hashes-test: the comparison passed the $$list list"; exit 1; fi; \
+	done
+	@echo "PASS layout-hashes-test"

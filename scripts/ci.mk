@@ -12,7 +12,8 @@ CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants
 CI_PINS = SYNTH_THREADS=$(CI_SYNTH_THREADS) PNR_THREADS=$(CI_PNR_THREADS) \
   EQCHECK_THREADS=$(CI_EQCHECK_THREADS) SIGNOFF_JOBS=$(CI_EARLY_JOBS)
 
-# The unit benches build the core with four compile jobs.
+# The unit benches build the core with four compile jobs. The ECO revision and the grade are built
+# from the routed base and their layouts compared with the released ones.
 CI_PLAN = \
   signoff-ci-fec_partition/$(CI_SIGNOFF_JOBS) \
   signoff-ci-karpathos_fec/$(CI_SIGNOFF_JOBS) \
@@ -26,6 +27,13 @@ CI_PLAN = \
   flow-gate-karpathos_fec/1/top-route \
   early-karpathos_fec/$(CI_EARLY_JOBS)/top-route \
   equivalence-karpathos_fec/$(CI_EQCHECK_THREADS)/top-route \
+  eco/$(CI_PNR_THREADS)/top-route \
+  grade/$(CI_PNR_THREADS)/eco \
+  layout-hashes/1/grade \
+  equivalence-grade-fec_partition/$(CI_EQCHECK_THREADS)/grade \
+  equivalence-grade-karpathos_fec/$(CI_EQCHECK_THREADS)/grade \
+  eco-count-test/1 \
+  layout-hashes-test/1 \
   model-test/1 \
   unit/4
 
