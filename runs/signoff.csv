@@ -31,6 +31,22 @@ fec_partition-eco,setup_slack_ns,0.036744
 fec_partition-eco,synth_cells,87472
 fec_partition-eco,timed_endpoints,122948
 fec_partition-eco,wire_length_um,546211
+fec_partition-grade,bench_frame_interval_cycles,2731
+fec_partition-grade,bench_frame_latency_cycles,18715
+fec_partition-grade,bench_ring_latency_max_cycles,7
+fec_partition-grade,cell_area_um2,16200.3
+fec_partition-grade,core_area_um2,33760.3
+fec_partition-grade,die_area_um2,33760.3
+fec_partition-grade,excepted_endpoints,49160
+fec_partition-grade,exceptions,5
+fec_partition-grade,hold_slack_ns,0.010891
+fec_partition-grade,max_delays_ns,10.8
+fec_partition-grade,period_ns,0.8
+fec_partition-grade,power_mw,111.324
+fec_partition-grade,setup_slack_ns,0.030903
+fec_partition-grade,synth_cells,87472
+fec_partition-grade,timed_endpoints,122948
+fec_partition-grade,wire_length_um,546960
 karpathos_fec,bench_frame_interval_cycles,2731
 karpathos_fec,bench_frame_latency_cycles,18715
 karpathos_fec,bench_ring_latency_max_cycles,7
@@ -63,3 +79,18 @@ karpathos_fec-eco,setup_slack_ns,0.03775
 karpathos_fec-eco,synth_cells,6356
 karpathos_fec-eco,timed_endpoints,17171
 karpathos_fec-eco,wire_length_um,153226
+karpathos_fec-grade,bench_frame_interval_cycles,2731
+karpathos_fec-grade,bench_frame_latency_cycles,18715
+karpathos_fec-grade,bench_ring_latency_max_cycles,7
+karpathos_fec-grade,cell_area_um2,2044.51
+karpathos_fec-grade,core_area_um2,236226
+karpathos_fec-grade,die_area_um2,236296
+karpathos_fec-grade,excepted_endpoints,6538
+karpathos_fec-grade,exceptions,11
+karpathos_fec-grade,hold_slack_ns,0.013091
+karpathos_fec-grade,max_delays_ns,10.8
+karpathos_fec-grade,period_ns,0.8
+karpathos_fec-grade,setup_slack_ns,0.023023
+karpathos_fec-grade,synth_cells,6356
+karpathos_fec-grade,timed_endpoints,17171
+karpathos_fec-grade,wire_length_um,153266
