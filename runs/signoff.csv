@@ -90,6 +90,7 @@ karpathos_fec-grade,exceptions,11
 karpathos_fec-grade,hold_slack_ns,0.013091
 karpathos_fec-grade,max_delays_ns,10.8
 karpathos_fec-grade,period_ns,0.8
+karpathos_fec-grade,power_mw,670.219
 karpathos_fec-grade,setup_slack_ns,0.023023
 karpathos_fec-grade,synth_cells,6356
 karpathos_fec-grade,timed_endpoints,17171
