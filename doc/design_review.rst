@@ -243,3 +243,42 @@ part in it and took only the requirements and the plan. It found five cases.
      - bench run ``ring_regs`` (alternate weights written with no frame
        in flight)
 
+
+Reading of release 1.0
+----------------------
+
+Release 1.0 was read again before the 1.25 GHz grade. Three findings came of
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - finding
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - G1
+     - The top's DRC is judged on 489 of its 2,444 windows, the draw that
+       sign-off makes, so a marker outside the draw would go unseen.
+     - medium
+     - Another draw (``--seed 2``) of the released 1.2 GHz top and of the
+       grade's top, each run on its own; a real marker would be mended at
+       its cause.
+     - ``runs/release.rst`` (DRC draws)
+   * - G2
+     - ``runs/coverage_mutants.rst`` said that gate-level simulation had not
+       run, while sign-off's ``gatesim`` had run every bench run on the
+       synthesized and routed netlists of both levels in the release runs.
+     - low
+     - The record now says which runs ran on which netlist, and what has
+       still not run on a netlist.
+     - ``runs/coverage_mutants.rst``, ``doc/verification.rst``
+   * - G3
+     - Neither level carries spare cells, which the integration notes did
+       not say.
+     - low
+     - ``doc/integration.rst`` now says that a functional change after
+       tapeout needs a new base layer set, not a metal-only ECO.
+     - ``doc/integration.rst`` (No spare cells)

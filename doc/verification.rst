@@ -498,7 +498,10 @@ Not covered
   design, and so can a ring clock phase that the seeds did not try.
 - The survivor frame aims at two of the survivor decision's terms that only
   a pair slot reaches. The others are left to the noisy frames.
-- ``slow_core`` and the survivor frame have not been simulated on a netlist.
+- ``slow_core`` and the survivor frame have run on the synthesized and
+  routed netlists of each level in sign-off's ``gatesim`` (each level's
+  netlist with the other level as RTL), not on the whole block as one
+  netlist, and never with cell delays (``runs/coverage_mutants.rst``).
 - A write replayed by the core side after a core reset looks from the ports
   like a write that reached the core side after the reset ended, so
   ``ring_core_reset`` only catches a replay whose response came back before

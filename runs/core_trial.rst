@@ -23,7 +23,7 @@ Set-up
   placement, a clock tree of ``BUFx4`` cells, setup repair, parasitics
   estimated from placement. Nothing was routed.
 
-We ran every step twice. The first pass let synthesis and repair use every
+Every step ran twice. The first pass let synthesis and repair use every
 cell. The second bars the cells that the project's synthesis settings bar
 (the ``xp`` and ``x1p`` sizes, latches, scan flops and the larger clock
 gates), and its figures are the ones that count. The wrappers and scripts

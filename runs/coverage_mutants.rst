@@ -4,7 +4,7 @@ Coverage and mutants of the sign-off bench
 The top-level bench (``tb/karpathos_fec_tb.sv``) was judged by sign-off's
 coverage and mutant checks at both levels. The partition is tested where it
 stands, as ``dut.u_partition_0`` of the top's bench. Coverage passed at once.
-The top's mutant check failed by one mutant, so we added stimulus and checks
+The top's mutant check failed by one mutant, so stimulus and checks were added
 that the interface justifies, and ran both checks again.
 
 Runs
@@ -303,7 +303,7 @@ Survivor 91 (top)
 previous access is still high on the ring side. That needs a core clock slower
 than the ring's round trip. The specification gave no ratio of the two clocks,
 and only the response limit of 64 ``clk_ring`` cycles (``interface.rst``)
-bounds it. So we measured both sides with a copy of the bench (not kept) that
+bounds it. So both sides were measured with a copy of the bench (not kept) that
 took the core's slowdown as a plusarg, counted the rising edges of ``pending``
 and sent each packet in the first cycle after the response. It ran the ring
 accesses of ``slow_core`` in the four-state simulator, as drafted before the
@@ -420,8 +420,22 @@ Not checked
 
 - The partition's coverage was not run for the bench of the ``fill`` change
   alone. C5 ran it on the bench of commit ``b818af4``.
-- Gate-level simulation was not run with the ten runs, so ``slow_core`` and
-  the survivor frame have not run on a netlist.
+- Gate-level simulation: sign-off's ``gatesim`` check runs every run of the
+  bench that ``designs/LEVEL.json`` lists (``workload``, ``backpressure``,
+  ``fill``, ``resets``, ``first_cycle``, ``ring_regs``, ``ring_core_reset``,
+  ``framing``, ``overrun`` and ``slow_core``) on two netlists of its level,
+  the synthesized one and the routed one, each from three random starts and
+  from all ones. At the partition's level all six partitions in the bench are
+  the partition's netlist and the top is its RTL; at the top's level the top
+  is its netlist and the six partitions their RTL. The release runs RL1 to
+  RL4 passed it at both levels of the base and the 1.2 GHz revisions, and
+  RL5 and RL6 at both levels of the grade, so ``slow_core`` and the survivor
+  frame (sent by ``fill``) have run on every routed netlist of both levels.
+  Still not run on a netlist: the bench on the whole block as one netlist
+  (the top's netlist with the partitions' netlists inside it; the project's
+  own four-state reset and scan shift checks are the only simulations of
+  that), the unit benches (``tests/unit``), and the bench with cell delays
+  (``gatesim`` takes none).
 - The survivor frame aims at two of the decision's (survivor, candidate)
   terms. The others that only pair slots reach are left to the noisy
   frames. ``fill`` no longer sends vector frames 0 to 5, which other runs

@@ -12,7 +12,7 @@ layout is the one that ``make top-route`` rebuilt at 18:36 on 2026-12-21
 R6), and sign-off run SP3 judged it at +51.6 ps.
 
 Setup figures below are at SS (0.63 V, 100 C) and hold figures at SS and
-FF. Flow figures come from our own extraction of the routed database with
+FF. Flow figures come from the project's own extraction of the routed database with
 the kit's rules and the committed constraints at 833.3 ps, scan held off in
 ``func``. Sign-off figures come from
 ``signoff run signoff/fec_partition.toml -D revision=eco --only
@@ -59,8 +59,8 @@ sums and path metrics into the soft output. The port paths keep more than 148 ps
    11.9 23 g_core[0].u_core.u_soft_output.pm_q[35]$_DFF_P_/QN g_core[0].u_core.u_soft_output.out_sym[60]$_DFFE_PP_/D
 
 The base's routed setup reads about 7 ps better at sign-off than in the flow
-(+51.6 against +44.3 ps), so the base alone would pass at about +15 ps. We
-still wanted the margin of the base back, because flat timing at the top reads
+(+51.6 against +44.3 ps), so the base alone would pass at about +15 ps. The
+round still takes the margin of the base back, because flat timing at the top reads
 partition paths a few picoseconds worse than the partition alone.
 
 Round 1: sizing and Vt swaps to 30 ps
@@ -233,7 +233,7 @@ utilization, 0 router violations, clock latency 249.7 ps, skew 29.3 ps,
 clock slew 51.5 ps and port registers within 19.2 ps. The die area goal
 passed (33,760 um2, at most 33,761). The ECO's own goal on ``period_ns``
 could not be judged, because that figure comes from the slack check, which
-this run left out, so the run failed on our choice of checks and not on the
+this run left out, so the run failed on the choice of checks and not on the
 layout. A third run with ``--only slack,goals --out
 build/signoff/fec_partition-eco.goals`` judged it: slack passed again with
 the same figures, and ``period_ns`` passed at 0.8333 (at most 0.8333). The

@@ -9,7 +9,7 @@ of ``build/karpathos_fec/5_route.odb`` in ``build/karpathos_fec_eco/``. It
 reads the partition by the ECO's timing views, which were written at 833.3 ps
 from the ECO's routed partition, one corner a session.
 
-Flow figures come from our own extraction with the kit's rules, scan held
+Flow figures come from the project's own extraction with the kit's rules, scan held
 off in ``func``; sign-off figures from ``signoff run signoff/karpathos_fec.toml
 -D revision=eco --only slack,electrical,frozen -j 4 --out
 build/signoff/karpathos_fec-eco.only``.

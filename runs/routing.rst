@@ -12,7 +12,7 @@ built on views written from the routed partition. Every run used 8 threads.
 Setup is read at SS (0.63 V, 100 C) and hold at SS and FF, with the
 constraints in ``constraints/`` at the base clock (869.6 ps), 5% OCV and 10%
 on the SRAMs. Up to global routing the wires are estimated. The final figures
-come from our own extraction of the routed database with the kit's
+come from the project's own extraction of the routed database with the kit's
 extraction rules (``final.spef``), in ``func`` with scan held off and without
 the flow's margins, as sign-off reads that mode. They are not sign-off
 figures: the SRAMs have a typical view only, and the top rests on the
@@ -240,8 +240,8 @@ Other figures of R3:
   M6 21%). The first pass overflowed on 2,695 gcell edges, and three more
   passes cleared it. The fullest bin is at (17.1, 145.9) um, where the pins
   of the lowest C macro meet the logic, at 100% of what detailed routing can
-  fill. With this much room we
-  kept the platform's adjustment of 0.25 on every layer, and detailed routing
+  fill. With this much room the flow
+  keeps the platform's adjustment of 0.25 on every layer, and detailed routing
   closed with no marker.
 - The antenna check found nothing. ASAP7's LEF has no antenna rules, so the
   check cannot find anything on this kit.
@@ -378,7 +378,7 @@ Not run or not checked
   enable free, and the enable's tree is repaired for slew and load only.
 - The GDS of each level holds the SRAMs as empty cells, because the platform
   has no layout of ``fakeram_256x64``. The top's GDS takes the partition's.
-- The views are written from the routed partition with our own extraction;
+- The views are written from the routed partition with the project's own extraction;
   the SRAM figures in them rest on a typical-only model and are estimates.
 
 R4: hold of the scan enable in shift

@@ -126,7 +126,7 @@ Observations
 - 87,472 cells fit the size check of the partition (1.5 times the limits'
   86,000) and the 110,000 cells that sign-off handles in one level on this
   machine. ``CORES = 1`` would halve the core cells but also the throughput
-  (a frame every 5,461 cycles against the goal of 2,731), so we keep 2.
+  (a frame every 5,461 cycles against the goal of 2,731), so the design keeps 2.
 - The top's own logic is a third of its plan.
 - The synthesis estimate of the layout meets the clock at both levels (1 ps
   to spare at the partition, 18 ps at the top). With ideal clocks and no

@@ -12,7 +12,7 @@ top's repair. The partition was rebuilt along with them and its
 Reading T8
 ----------
 
-The 40 worst setup paths of T8 at SS (our extraction, 869.6 ps) all start at
+The 40 worst setup paths of T8 at SS (the project's extraction, 869.6 ps) all start at
 ``dec_out_ready`` and end in the collector: the 64 data registers of the
 output port, ``dec_out_sof``, ``dec_out_last``, the FIFO's count and read
 pointer, the credit count ``reserved`` and ``frame_out_event``. In T10 below, the worst path without
