@@ -2,7 +2,8 @@ Runs
 ====
 
 One line for each run that decided something. Setup figures are at SS
-(0.63 V, 100 C) and 869.6 ps, hold at SS and FF. Until a whole sign-off run
+(0.63 V, 100 C) and 869.6 ps unless the run names another period (833.3 ps
+for the ECO revision, 800.0 ps for the grade), hold at SS and FF. Until a whole sign-off run
 exists, the routed figures come from the flow's own extraction with the
 kit's rules; the top's rest on the partition's views and are estimates. A
 dash means the run did not reach or measure that figure.
@@ -439,4 +440,114 @@ dash means the run did not reach or measure that figure.
      - -
      - 0
      - 2,039 (cells)
+     - ``release.rst``
+   * - GP0
+     - partition, 1.2 GHz layout (EP1) timed at 800.0 ps, no round
+     - routed, both modes
+     - -3.2 (34 ends)
+     - -37.8
+     - +28.3 / +12.5
+     - -
+     - -
+     - -
+     - ``eco_grade.rst``
+   * - GP1
+     - partition, grade round 1 (1,964 resized or swapped; 2,163 of 101,263 since the base)
+     - routed, GDS, views at 800.0 ps
+     - +24.7 (sign-off +30.9)
+     - 0
+     - +26.2 / +12.4 (sign-off +24.4 / +10.9, both modes)
+     - -
+     - 0
+     - -
+     - ``eco_grade.rst``
+   * - GT0
+     - top, 1.2 GHz layout (ET1) at 800.0 ps on GP1's views, no round
+     - routed, both modes
+     - +20.8
+     - 0
+     - +40.3 / +17.3
+     - -
+     - -
+     - -
+     - ``eco_grade.rst``
+   * - GT1
+     - top, grade round 1 (65 resized or swapped; 122 of 13,257 since the base)
+     - routed, GDS at 800.0 ps
+     - +25.9 (sign-off +23.0)
+     - 0
+     - +29.2 / +13.0 (sign-off FF +13.1)
+     - -
+     - 0
+     - -
+     - ``eco_grade.rst``
+   * - SPG0
+     - partition grade, ``--only`` slack, electrical, frozen, goals on GP1
+     - no sign-off (``--only``): slack, electrical and frozen pass; ``die_area_um2`` not measured by these checks
+     - +30.9
+     - 0
+     - +24.4 / +10.9, both modes
+     - -
+     - -
+     - -
+     - ``eco_grade.rst``
+   * - SPG1
+     - partition grade, ``--only`` every check with a main figure, ``--record``
+     - no sign-off (``--only``): 10 passed, figures recorded
+     - +30.9
+     - 0
+     - +24.4 / +10.9
+     - -
+     - 0
+     - 16,200 (cells)
+     - ``eco_grade.rst``
+   * - STG1
+     - top grade, ``--only`` every check with a main figure, ``--record``
+     - no sign-off (``--only``): 9 passed; power needs the partition's whole run
+     - +23.0
+     - 0
+     - +29.8 / +13.1
+     - -
+     - 0
+     - 2,045 (cells)
+     - ``eco_grade.rst``
+   * - D1
+     - top 1.2 GHz (ET1), ``--only drc --seed 2``
+     - DRC passes on another draw of 489 of 2,444 windows
+     - -
+     - -
+     - -
+     - -
+     - 0 judged markers
+     - -
+     - ``release.rst``
+   * - D2
+     - top grade (GT1), ``--only drc --seed 2``
+     - DRC passes on another draw of 489 of 2,444 windows (144 shared with RL6's)
+     - -
+     - -
+     - -
+     - -
+     - 0 judged markers
+     - -
+     - ``release.rst``
+   * - RL5
+     - partition grade, ``--release`` whole run, clean clone built at ``d92706f`` (run at ``4b268cd``)
+     - SIGNOFF PASS (30 checks), release bars
+     - +30.9
+     - 0
+     - +24.4 / +10.9, both modes
+     - -
+     - 0
+     - 16,200 (cells)
+     - ``release.rst``
+   * - RL6
+     - top grade, ``--release`` whole run on RL5, same clone (run at ``692ff82``)
+     - SIGNOFF PASS (31 checks), release bars
+     - +23.0
+     - 0
+     - +29.8 / +13.1, both modes
+     - -
+     - 0
+     - 2,045 (cells)
      - ``release.rst``

@@ -221,3 +221,58 @@ arrival are within 2 ps of the 1.2 GHz run's. The flat figure is a property
 of the reference's choice, not a slower path; it is listed as a weakness of
 the flat check in ``README.rst``. Hold in flat timing is +16.4 ps at SS and
 +12.4 ps at FF.
+
+Sign-off of the grade
+---------------------
+
+Runs in the order made. ``--only`` runs are no sign-off; each has its own
+``--out``.
+
+- SPG0, ``signoff run signoff/fec_partition.toml -D revision=grade --only
+  slack,electrical,frozen,goals -j 4 --out
+  build/signoff/fec_partition-grade.only`` on GP1, 19 min: slack (36 of 36),
+  electrical (13 of 13) and frozen (6 of 6) pass. Setup at SS +30.9 ps (the
+  flow read +24.7 ps), hold +24.4 ps at SS and +10.9 ps at FF in both modes;
+  frozen counts 2,162 cells resized (55 of them moved), none added or
+  removed, and 5,666 nets rerouted. The goal on ``die_area_um2`` had no
+  figure, which only the placement check gives, so ``goals`` failed there.
+- SPG1 and STG1, ``--only
+  design,bench,size,placement,routing,power,slack,sdc,constrained,exceptions
+  --record`` at each level (53 and 17 minutes), to write the grade's main
+  figures into ``runs/signoff.csv`` ahead of the release runs, whose
+  ``record`` check compares with them. All judged checks passed at the
+  partition (power 111.3 mW). At the top every judged check passed but
+  ``power``, which needs the partition's whole run
+  (``build/signoff/fec_partition-grade/report.json``); the top's power was
+  recorded after RL5 (670.2 mW, ``release.rst``). STG1 read the top's setup
+  at +23.0 ps (the flow +25.9 ps) on the same ``dec_out_ready`` path, and
+  hold at +29.8 ps (SS) and +13.1 ps (FF).
+- RL5 and RL6, the release runs of the grade in the clean clone
+  (``release.rst``).
+
+Release figures of the rounds (RL5, RL6):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - partition, round 1 (RL5)
+     - top, round 1 (RL6)
+   * - setup WNS at SS, func / shift
+     - +30.9 / +4,745.7 ps
+     - +23.0 / +4,090.5 ps
+   * - TNS at SS
+     - 0
+     - 0
+   * - hold at SS / FF, func and shift
+     - +24.4 / +10.9 ps
+     - +29.8 / +13.1 ps
+   * - sign-off's frozen count since the base: added, resized (moved), removed; nets rerouted
+     - 0, 2,162 (55), 0; 5,666
+     - 0, 108 (70), 0; 254
+   * - static IR drop (limit)
+     - 1.044% (1.1%)
+     - 1.68% (1.9%)
+   * - power on the workload at 800.0 ps
+     - 111.3 mW
+     - 670.2 mW

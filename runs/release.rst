@@ -212,3 +212,209 @@ Both revisions' own checks ran in the chain and passed (``build/own_checks``,
 - ECO, 833.3 ps: flat setup +30.1 ps at SS, hold +14.9 ps at SS and
   +12.5 ps at FF; scan shift, four-state reset, SLVT share, port skew and
   both 3% counts pass.
+
+Release 1.1
+===========
+
+Release 1.1 adds the grade, ``clk_core`` at 800.0 ps (1.25 GHz), made by one
+timing ECO round at each level on the routed 1.2 GHz layouts
+(``eco_grade.rst``). It rests on one ``signoff run --release`` of each level
+of the grade, RL5 and RL6. The base and 1.2 GHz revisions are those of
+release 1.0: their layouts rebuilt bit for bit (below), so their whole runs
+RL1 to RL4 stand and were not repeated.
+
+Clean build
+-----------
+
+A fresh clone of commit ``d92706f`` with an empty build
+folder ran ``make -j4 handoff``, which synthesized both levels, ran the flow
+to GDS, ran the 1.2 GHz rounds and the grade's rounds, wrote the views and
+built the hand-off of all three revisions, with every abstract passing the
+pin table check, in 11 min 12 s (16:12:52 to 16:24:04 UTC on 2026-12-22).
+The sums of its ``final.def`` files are listed in ``runs/layouts.sha256``
+and checked by ``make layout-hashes``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - sha256 of ``final.def`` (first 16 digits)
+     - as
+   * - partition, base
+     - ``b8ad0571482b4d88``
+     - release 1.0, bit for bit
+   * - partition, 1.2 GHz
+     - ``545576a4dd896418``
+     - release 1.0, bit for bit
+   * - partition, grade
+     - ``1ec9407d952237b1``
+     - the project's own build of the grade (GP1), bit for bit
+   * - top, base
+     - ``99fb5cef885eb2e8``
+     - release 1.0, bit for bit
+   * - top, 1.2 GHz
+     - ``984ab20bc8149ad3``
+     - release 1.0, bit for bit
+   * - top, grade
+     - ``6ef3624c2ce2c6af``
+     - the project's own build of the grade (GT1), bit for bit
+
+The release bars include the ``record`` check, which holds a run's main
+figures within 2% of ``runs/signoff.csv``, so the grade's figures were
+recorded first: partition SPG1 and top STG1, ``--only`` runs with
+``--record`` of every check that gives a main figure, on the project's own
+build, which is bit for bit the clean one. The top's power needs the
+partition's whole run, so it was recorded in the clean clone between RL5 and
+RL6. The clone was moved forward to the commits that carry the recorded
+figures (``4b268cd``, then ``692ff82``). The commits after ``d92706f``
+change only records, ``runs/signoff.csv``, the hash list and the make rules of
+the own checks and CI, which no stage reads, so the build stayed up to date
+and nothing was rebuilt. The chain's commands, in the clone:
+
+.. code-block:: text
+
+   make -j4 signoff-grade-fec_partition SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12   # RL5, at 4b268cd
+   signoff run signoff/karpathos_fec.toml -D revision=grade --only power --record -j 12 \
+     --out build/signoff/karpathos_fec-grade.power                                 # top power, 670.2 mW
+   git commit runs/signoff.csv                                                      # 692ff82
+   signoff run signoff/karpathos_fec.toml -D revision=grade -j 12 --release       # RL6
+   make own-checks REVISION=grade
+
+RL5: partition, grade
+---------------------
+
+``signoff run signoff/fec_partition.toml -D revision=grade -j 12 --release``
+(through ``make signoff-grade-fec_partition``), 65 minutes:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 640 s
+   PASS  slack        36 of 36 items passed, 1268 s
+   PASS  drc          3 of 3 items passed, 3043 s
+         note: the deck ran on 72 of the die's 360 windows; --seed draws others
+   PASS  gatesim      20 of 20 items passed, 3165 s
+   PASS  ir           2 of 2 items passed, 3673 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS fec_partition-grade: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+RL6: top, grade
+---------------
+
+``signoff run signoff/karpathos_fec.toml -D revision=grade -j 12 --release``
+on the partition's RL5, at ``692ff82``, 69 minutes. With it the grade is
+signed off at both levels.
+
+.. code-block:: text
+
+   PASS  gatesim      20 of 20 items passed, 947 s
+   PASS  power        4 of 4 items passed, 1121 s
+         note: each fec_partition counts with the 111.3 mW of its own run
+   PASS  ir           2 of 2 items passed, 1704 s
+   PASS  drc          3 of 3 items passed, 4115 s
+         note: the deck ran on 489 of the die's 2444 windows; --seed draws others
+         note: 271363 markers lie in 14 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS karpathos_fec-grade: 31 passed; not applicable: antenna, rebuilt, faults
+
+Own checks of the grade
+-----------------------
+
+``make own-checks REVISION=grade`` in the clone first failed its scan shift
+and four-state reset checks: ``build/karpathos_fec_grade/scan_chains.rpt``
+was missing, because the top's release run was started by the sign-off
+command itself rather than through ``make signoff``, whose
+``grade-karpathos_fec`` prerequisite copies the chain reports beside the
+layout. ``make grade-karpathos_fec`` copied them (no stage reran, and
+``final.def`` kept its sum), and the checks then all passed in 3 min 49 s:
+flat setup +2.9 ps at SS (``eco_grade.rst`` explains the figure), hold
++16.4 ps at SS and +12.4 ps at FF; scan shift of every chain at both levels;
+the four-state reset; SLVT 10.1% (10,215 of 101,263) and 7.4% (986 of
+13,257); port skew; both cumulative 3% counts (2,163 and 122).
+
+Figures of the grade
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - RL5 partition grade
+     - RL6 top grade
+   * - verdict (release bars)
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 31 checks
+   * - clk_core period
+     - 800.0 ps
+     - 800.0 ps
+   * - setup func SS / TT / FF
+     - +30.9 / +223.6 / +261.2
+     - +23.0 / +111.9 / +152.3
+   * - setup shift SS / TT / FF
+     - +4,745.7 / +4,823.6 / +4,861.2
+     - +4,090.5 / +4,590.5 / +4,697.6
+   * - TNS at SS, both modes
+     - 0
+     - 0
+   * - hold SS / TT / FF, both modes
+     - +24.4 / +17.7 / +10.9
+     - +29.8 / +20.7 / +13.1
+   * - instances touched since the base (own count, limit 3%)
+     - 2,163 of 101,263 (2.14%, limit 3,037)
+     - 122 of 13,257 (0.92%, limit 397)
+   * - sign-off's frozen: added, resized (moved), removed; nets rerouted
+     - 0, 2,162 (55), 0; 5,666
+     - 0, 108 (70), 0; 254
+   * - SLVT share (limit 35%)
+     - 10.1%
+     - 7.4%
+   * - static IR drop (limit)
+     - 1.044% (1.1%)
+     - 1.68% (1.9%)
+   * - power on the workload at 800.0 ps
+     - 111.3 mW
+     - 670.2 mW
+   * - DRC, router, LVS
+     - 0 judged on 72 of 360 windows, 0, pass
+     - 0 judged on 489 of 2,444 windows, 0, pass
+   * - coverage, lines / branches
+     - 99.66% / 98.73%
+     - 99.74% / 99.07%
+   * - mutants, all / control
+     - 30 of 30 / 18 of 20
+     - 28 of 30 / 18 of 20
+
+Pending rows by class: none. ``signoff/pending`` is empty and there is no
+``tb/pending``; the locked ``tb/pending`` allows any row, and none was
+needed.
+
+DRC draws of the top
+--------------------
+
+Sign-off's DRC at the top runs the deck on 489 of the die's 2,444 windows of
+10 um. Another draw, ``--seed 2``, was run on its own on the released
+1.2 GHz top and on the grade's top, each with its own ``--out``, at
+``-j 8`` and ``-j 6`` beside other runs:
+
+.. code-block:: text
+
+   D1  signoff run signoff/karpathos_fec.toml -D revision=eco --only drc --seed 2 -j 8 \
+         --out build/signoff/karpathos_fec-eco.drc_seed2                        (86 min)
+       PASS  drc          3 of 3 items passed, 5173 s
+             note: the deck ran on 489 of the die's 2444 windows; --seed draws others
+             note: 268910 markers lie in 14 rules that stock blocks break too, and are not judged
+   D2  signoff run signoff/karpathos_fec.toml -D revision=grade --only drc --seed 2 -j 6 \
+         --out build/signoff/karpathos_fec-grade.drc_seed2                      (101 min)
+       PASS  drc          3 of 3 items passed, 6077 s
+             note: the deck ran on 489 of the die's 2444 windows; --seed draws others
+             note: 272769 markers lie in 14 rules that stock blocks break too, and are not judged
+
+Neither draw found a judged marker. ``scripts/drc_windows.py`` places each
+window by the median edges of its layers' shapes and compares the draws: the
+grade's sign-off draw (RL6) and its ``--seed 2`` draw (D2) share 144
+windows and cover 834 of the 2,444 together; D1 and D2, the same seed on the
+two revisions' tops, share 481 of their 489 windows. The stock markers (in
+rules that the kit's own cells break) are counted, not judged, as in every
+run. 1,610 of the top's windows have not been judged on any draw.
