@@ -5,17 +5,20 @@ PNR_THREADS ?= 4
 
 PARTITION := fec_partition
 TOP := karpathos_fec
-PARTITION_DIR := $(BUILD)/$(PARTITION)
-TOP_DIR := $(BUILD)/$(TOP)
+# A derivative (FLOW_VARIANT=compact) builds from the same synthesized netlists in folders of its own,
+# with its settings files (flow/VARIANT/LEVEL.tcl) and its own period (FLOW_PERIOD_PS).
+FLOW_VARIANT ?=
+PARTITION_DIR := $(BUILD)/$(PARTITION)$(if $(FLOW_VARIANT),_$(FLOW_VARIANT))
+TOP_DIR := $(BUILD)/$(TOP)$(if $(FLOW_VARIANT),_$(FLOW_VARIANT))
 
-PARTITION_NETLIST ?= $(PARTITION_DIR)/synth.v
+PARTITION_NETLIST ?= $(BUILD)/$(PARTITION)/synth.v
 PARTITION_SDC ?= $(CURDIR)/constraints/$(PARTITION).sdc $(CURDIR)/constraints/$(PARTITION)_scan.sdc
-TOP_NETLIST ?= $(TOP_DIR)/synth.v
+TOP_NETLIST ?= $(BUILD)/$(TOP)/synth.v
 TOP_SDC ?= $(CURDIR)/constraints/$(TOP).sdc $(CURDIR)/constraints/$(TOP)_scan.sdc
 
 # Placement times the functional mode with scan held off. The enable is left free from the clock tree
 # on, so that shift paths get hold repair.
-PNR_SDC_ENV = SDC_MODE=func CORE_PERIOD_PS=$(or $(CORE_PERIOD_PS),869.6)
+PNR_SDC_ENV = SDC_MODE=func CORE_PERIOD_PS=$(or $(FLOW_PERIOD_PS),$(CORE_PERIOD_PS),869.6)$(if $(FLOW_VARIANT), FLOW_VARIANT=$(FLOW_VARIANT))
 PLACE_ENV = SCAN_EN_FREE=0
 TREE_ENV = SCAN_EN_FREE=1
 
@@ -139,8 +142,10 @@ $(TOP_DIR)/%.def: $(TOP_DIR)/%.odb ;
 # again; a change of date alone reruns nothing. Each stamp holds the hash of the stage's settings and
 # of every script, constraint and hook that a stage of its level can source, so a change to a shared
 # script reruns both levels.
-LEVEL_SOURCES_partition = $(PARTITION_SDC) $(sort $(wildcard $(FLOW_DIR)/common/*.tcl) $(wildcard $(FLOW_DIR)/partition/*.tcl)) $(PNR_HOOK)
-LEVEL_SOURCES_top = $(TOP_SDC) $(sort $(wildcard $(FLOW_DIR)/common/*.tcl) $(wildcard $(FLOW_DIR)/top/*.tcl)) $(PNR_HOOK)
+LEVEL_SOURCES_partition = $(PARTITION_SDC) $(sort $(wildcard $(FLOW_DIR)/common/*.tcl) $(wildcard $(FLOW_DIR)/partition/*.tcl)) $(PNR_HOOK) \
+  $(if $(FLOW_VARIANT),$(FLOW_DIR)/$(FLOW_VARIANT)/partition.tcl)
+LEVEL_SOURCES_top = $(TOP_SDC) $(sort $(wildcard $(FLOW_DIR)/common/*.tcl) $(wildcard $(FLOW_DIR)/top/*.tcl)) $(PNR_HOOK) \
+  $(if $(FLOW_VARIANT),$(FLOW_DIR)/$(FLOW_VARIANT)/top.tcl)
 STAGE_ENV_1_floorplan = $(PLACE_ENV)
 STAGE_ENV_2_place = $(PLACE_ENV)
 STAGE_ENV_3_cts = $(TREE_ENV)
@@ -163,15 +168,69 @@ $(PARTITION_DIR)/gds.stamp $(TOP_DIR)/gds.stamp: FORCE
 
 
 # CHECKS AND PICTURES
+CHECK_ENV = FLOW_VARIANT=$(FLOW_VARIANT)
 check-floorplan: $(PARTITION_DIR)/2_place.def $(TOP_DIR)/2_place.def
-	scripts/check_floorplan.sh partition $(PARTITION_DIR)/1_floorplan.def $(PARTITION_DIR)/2_place.def
-	scripts/check_floorplan.sh top $(TOP_DIR)/1_floorplan.def $(TOP_DIR)/2_place.def $(PARTITION_DIR)/$(PARTITION).lef
+	$(CHECK_ENV) scripts/check_floorplan.sh partition $(PARTITION_DIR)/1_floorplan.def $(PARTITION_DIR)/2_place.def
+	$(CHECK_ENV) scripts/check_floorplan.sh top $(TOP_DIR)/1_floorplan.def $(TOP_DIR)/2_place.def $(PARTITION_DIR)/$(PARTITION).lef
 
 # The placed checks again on the routed layouts, after tree and repair have changed the chains.
 check-routed: $(PARTITION_DIR)/final.def $(TOP_DIR)/final.def
-	scripts/check_floorplan.sh partition $(PARTITION_DIR)/1_floorplan.def $(PARTITION_DIR)/final.def
-	scripts/check_floorplan.sh top $(TOP_DIR)/1_floorplan.def $(TOP_DIR)/final.def $(PARTITION_DIR)/$(PARTITION).lef
+	$(CHECK_ENV) scripts/check_floorplan.sh partition $(PARTITION_DIR)/1_floorplan.def $(PARTITION_DIR)/final.def
+	$(CHECK_ENV) scripts/check_floorplan.sh top $(TOP_DIR)/1_floorplan.def $(TOP_DIR)/final.def $(PARTITION_DIR)/$(PARTITION).lef
 
+PICTURE_SUFFIX := $(if $(FLOW_VARIANT),_$(FLOW_VARIANT))
 layout-pictures: $(PARTITION_DIR)/final.def $(TOP_DIR)/final.def
-	PICTURE_WIDTH=320 scripts/layout_picture.sh partition $(PARTITION_DIR)/final.def doc/images/fec_partition.png
-	PICTURE_WIDTH=700 scripts/layout_picture.sh top $(TOP_DIR)/final.def doc/images/karpathos_fec.png $(PARTITION_DIR)/$(PARTITION).lef
+	PICTURE_WIDTH=320 scripts/layout_picture.sh partition $(PARTITION_DIR)/final.def doc/images/fec_partition$(PICTURE_SUFFIX).png
+	PICTURE_WIDTH=700 scripts/layout_picture.sh top $(TOP_DIR)/final.def doc/images/karpathos_fec$(PICTURE_SUFFIX).png $(PARTITION_DIR)/$(PARTITION).lef
+
+# COMPACT DERIVATIVE
+# The derivative's two levels are built by this file's rules run again with the variant set, in
+# build/fec_partition_compact and build/karpathos_fec_compact, from the base's synthesized netlists
+# and at 833.3 ps from the first stage. make compact-partition-STAGE and compact-top-STAGE run one
+# level up to a stage (floorplan, place, cts, groute, route).
+COMPACT_PERIOD_PS := 833.3
+COMPACT_MAKE = $(MAKE) --no-print-directory FLOW_VARIANT=compact FLOW_PERIOD_PS=$(COMPACT_PERIOD_PS)
+.PHONY: compact compact-fec_partition compact-karpathos_fec compact-check-floorplan compact-layout-pictures
+.PHONY: compact-check-floorplan-test early-compact-fec_partition early-compact-karpathos_fec equivalence-compact-fec_partition equivalence-compact-karpathos_fec
+
+ifeq ($(FLOW_VARIANT),)
+compact: compact-karpathos_fec
+
+compact-fec_partition: $(BUILD)/$(PARTITION)/synth.v
+	+$(COMPACT_MAKE) partition-route partition-views
+
+compact-karpathos_fec: compact-fec_partition $(BUILD)/$(TOP)/synth.v
+	+$(COMPACT_MAKE) top-route
+
+compact-partition-%: $(BUILD)/$(PARTITION)/synth.v
+	+$(COMPACT_MAKE) partition-$*
+
+compact-top-%: compact-fec_partition $(BUILD)/$(TOP)/synth.v
+	+$(COMPACT_MAKE) top-$*
+
+# The floorplan check with the derivative's settings, on the placed and the routed layouts.
+compact-check-floorplan: compact
+	+$(COMPACT_MAKE) check-floorplan check-routed
+
+compact-layout-pictures: compact
+	+$(COMPACT_MAKE) layout-pictures
+
+# The derivative's floorplan check must fail on the released layouts, whose outline, utilization and
+# pin order it does not allow.
+compact-check-floorplan-test: $(BUILD)/$(PARTITION)/2_place.def $(BUILD)/$(TOP)/2_place.def
+	@if FLOW_VARIANT=compact scripts/check_floorplan.sh partition $(BUILD)/$(PARTITION)/1_floorplan.def \
+	  $(BUILD)/$(PARTITION)/2_place.def > /dev/null; then \
+	  echo "FAIL compact-check-floorplan-test: the check passed the released partition"; exit 1; fi
+	@if FLOW_VARIANT=compact scripts/check_floorplan.sh top $(BUILD)/$(TOP)/1_floorplan.def $(BUILD)/$(TOP)/2_place.def \
+	  $(BUILD)/$(PARTITION)/$(PARTITION).lef > /dev/null; then \
+	  echo "FAIL compact-check-floorplan-test: the check passed the released top"; exit 1; fi
+	@echo "PASS compact-check-floorplan-test"
+
+# Sign-off's early run on the placed layout, and the routed netlist against the RTL, of each level.
+early-compact-fec_partition early-compact-karpathos_fec: early-compact-%: compact-%
+	$(SIGNOFF) run signoff/$*.toml -D revision=compact --early $(BUILD)/$*_compact/2_place.def -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/$*-compact.early
+
+equivalence-compact-fec_partition equivalence-compact-karpathos_fec: equivalence-compact-%: compact-%
+	$(MAKE) --no-print-directory equivalence-eco-netlist ECO_EQ_LEVEL=$* ECO_EQ_NETLIST=$(BUILD)/$*_compact/final.v
+endif

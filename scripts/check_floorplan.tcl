@@ -281,8 +281,57 @@ proc check_keepouts {halo} {
 # ---------------------------------------------------------------- PARTITION
 proc check_partition_floorplan {} {
   set util [utilization]
-  report [expr {abs($util - $::target_utilization) <= 0.015}] \
-    [format "utilization at floorplan %.1f%% (target %.0f%% within 1.5 points)" [expr {100 * $util}] [expr {100 * $::target_utilization}]]
+  if {[info exists ::outline_width]} {
+    report [expr {[near $::die_width $::outline_width] && [near $::die_height $::outline_height]}] \
+      [format "outline %.3f x %.3f um as set (%.3f x %.3f um)" $::die_width $::die_height $::outline_width $::outline_height]
+    report [expr {$util >= $::min_utilization}] \
+      [format "utilization at floorplan %.1f%% (at least %.0f%%)" [expr {100 * $util}] [expr {100 * $::min_utilization}]]
+  } else {
+    report [expr {abs($util - $::target_utilization) <= 0.015}] \
+      [format "utilization at floorplan %.1f%% (target %.0f%% within 1.5 points)" [expr {100 * $util}] [expr {100 * $::target_utilization}]]
+  }
+  check_die_area
+}
+
+# Die area against the settings' bound, where a level has one.
+proc check_die_area {} {
+  if {![info exists ::max_die_area]} {
+    return
+  }
+  set area [expr {$::die_width * $::die_height}]
+  report [expr {$area <= $::max_die_area}] [format "die area %.1f um2 (at most %.0f um2)" $area $::max_die_area]
+}
+
+# With pin_index_order set, the bits of every bus stand in index order along their edge: by x on the
+# south and north edges, by y on the west and east edges.
+proc check_pin_order {} {
+  if {![info exists ::pin_index_order] || !$::pin_index_order} {
+    return
+  }
+  set buses {}
+  foreach pin [signal_pins] {
+    lassign $pin name layer x0 y0 x1 y1
+    if {![regexp {^(.*)\[([0-9]+)\]$} $name -> bus index]} {
+      continue
+    }
+    set side [expr {[near $x0 0.0] || [near $x1 $::die_width] ? "y" : "x"}]
+    set along [expr {$side eq "y" ? ($y0 + $y1) / 2.0 : ($x0 + $x1) / 2.0}]
+    dict lappend buses $bus [list $index $along]
+  }
+  set wrong {}
+  dict for {bus bits} $buses {
+    set previous ""
+    foreach bit [lsort -integer -index 0 $bits] {
+      lassign $bit index along
+      if {$previous ne "" && $along <= $previous} {
+        lappend wrong "$bus\[$index\]"
+        break
+      }
+      set previous $along
+    }
+  }
+  report [expr {[dict size $buses] > 0 && [llength $wrong] == 0}] \
+    "bus bits in index order along their edge ([dict size $buses] buses, [llength $wrong] out of order [lrange $wrong 0 3])"
 }
 
 proc check_partition_placed {} {
@@ -352,6 +401,7 @@ proc check_partition_placed {} {
     }
   }
   report [expr {[llength $clocks] == 2 && $far == 0}] "clock pins within 2 um of the middle ($clocks)"
+  check_pin_order
 
   # Bands and layers
   check_bands 0 $::die_width 0 $::die_height "partition"
@@ -428,6 +478,8 @@ proc check_top_floorplan {} {
     }
   }
   report [expr {[llength $wrong] == 0}] "LLR input west, output east, the rest south below the P3-P4 channel ([llength $wrong] off, [lrange $wrong 0 3])"
+  check_pin_order
+  check_die_area
 
   # Bands over each row, partitions and channels alike
   foreach row {{0 2} {3 5}} {

@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/bands.tcl
 source $::env(FLOW_DIR)/common/scan_swap.tcl
+source $::env(FLOW_DIR)/common/pins.tcl
 source $::env(FLOW_DIR)/partition/settings.tcl
 
 read_physical
@@ -30,9 +31,20 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + $area}]
 }
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set width [expr {round(sqrt($core_area / $aspect_ratio) / $width_step) * $width_step}]
-set height [expr {round($core_area / $width / $height_step) * $height_step}]
+# A derivative may fix the outline in its settings; otherwise the core is sized from the target
+# utilization and aspect ratio.
+if {[info exists outline_width] && [info exists outline_height]} {
+  set width $outline_width
+  set height $outline_height
+  if {abs($width / $width_step - round($width / $width_step)) > 1e-6
+      || abs($height / $height_step - round($height / $height_step)) > 1e-6} {
+    error "floorplan: outline $width x $height um is off the $width_step x $height_step um grid"
+  }
+} else {
+  set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
+  set width [expr {round(sqrt($core_area / $aspect_ratio) / $width_step) * $width_step}]
+  set height [expr {round($core_area / $width / $height_step) * $height_step}]
+}
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
   $cell_area $macro_area $width $height [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]
 
@@ -81,16 +93,7 @@ foreach inst [$block getInsts] {
 # PINS
 set pins {}
 foreach group $pin_order {
-  set bits [lsort -dictionary [get_ports -quiet $group]]
-  if {[llength $bits] == 0} {
-    set bits [lsort -dictionary [get_ports -quiet "${group}\[*\]"]]
-  }
-  if {[llength $bits] == 0} {
-    error "floorplan: no port matches $group"
-  }
-  foreach port $bits {
-    lappend pins [get_full_name $port]
-  }
+  set pins [concat $pins [port_bits $group]]
 }
 foreach bterm [$block getBTerms] {
   set sig [$bterm getSigType]

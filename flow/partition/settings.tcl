@@ -17,6 +17,8 @@ set max_routing_layer M6
 set min_clock_layer M4
 set pin_layers {M5 M3}
 set pin_step 0.192
+# Bus bits keep the order of the released layouts (flow/common/pins.tcl).
+set pin_index_order 0
 
 # Pin order from west to east along the south edge. The input beats feed the C column in the west and
 # the results come from the X column in the east, so the two buses take those halves and the clocks sit
@@ -28,6 +30,9 @@ set pin_order {
   scan_out ring_out_valid ring_out_data rst_ring_n
   result_out_credit result_out_valid result_out_sof result_out_data
 }
+
+# GRID
+set m5_strap_pitch 5.4
 
 # PLACEMENT
 set place_density 0.68
@@ -50,3 +55,10 @@ set hold_repair_setup_margin 0
 # ROUTING
 # Share of each layer's tracks that global routing leaves to the detailed router.
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
+
+# VARIANT
+# A derivative keeps its settings in a folder of its own (flow/VARIANT/LEVEL.tcl), which replace
+# the values above that they set. The released revisions set no variant.
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+  source $::env(FLOW_DIR)/$::env(FLOW_VARIANT)/partition.tcl
+}

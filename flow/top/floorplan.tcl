@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/bands.tcl
 source $::env(FLOW_DIR)/common/scan_swap.tcl
+source $::env(FLOW_DIR)/common/pins.tcl
 source $::env(FLOW_DIR)/top/settings.tcl
 
 read_physical
@@ -62,16 +63,7 @@ for {set k 0} {$k < 6} {incr k} {
 proc expand_ports {groups} {
   set pins {}
   foreach group $groups {
-    set bits [lsort -dictionary [get_ports -quiet $group]]
-    if {[llength $bits] == 0} {
-      set bits [lsort -dictionary [get_ports -quiet "${group}\[*\]"]]
-    }
-    if {[llength $bits] == 0} {
-      error "floorplan: no port matches $group"
-    }
-    foreach port $bits {
-      lappend pins [get_full_name $port]
-    }
+    set pins [concat $pins [port_bits $group]]
   }
   return $pins
 }

@@ -16,6 +16,8 @@ set side_pin_layers {M4 M6}
 set side_pin_step 0.192
 set south_pin_layers {M5 M3}
 set south_pin_step 0.144
+# Bus bits keep the order of the released layouts (flow/common/pins.tcl).
+set pin_index_order 0
 
 # Pins by edge, each list from low to high coordinate.
 set west_pins {llr_in_ready llr_in_data llr_in_sof llr_in_valid}
@@ -25,6 +27,11 @@ set south_pins {
   clk_ring clk_core
   rst_core_n ring_out_valid ring_out_data scan_out
 }
+
+# GRID
+# M7 strap pairs and the M8 and M9 mesh (flow/top/pdn.tcl).
+set m7_strap_pitch 10.8
+set mesh_pitch 20.0
 
 # PLACEMENT
 set place_density 0.55
@@ -52,3 +59,10 @@ set hold_repair_setup_margin 55
 # ROUTING
 # Share of each layer's tracks that global routing leaves to the detailed router.
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+
+# VARIANT
+# A derivative keeps its settings in a folder of its own (flow/VARIANT/LEVEL.tcl), which replace
+# the values above that they set. The released revisions set no variant.
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+  source $::env(FLOW_DIR)/$::env(FLOW_VARIANT)/top.tcl
+}
