@@ -40,6 +40,23 @@ source /opt/signoff/sdc.tcl
 set core_at [at_mean_arrival clk_core]
 set ring_at [at_mean_arrival clk_ring]
 
+# Flat timing holds every partition's registers too, so the register nearest the mean arrival may
+# lie in any partition. The flat own check names the reference registers of the top alone here,
+# so that its budgets count from the same point as the top's.
+foreach {clock variable} {clk_core PORT_REFERENCE_CORE clk_ring PORT_REFERENCE_RING} {
+  if {[info exists ::env($variable)]} {
+    set reference [get_pins -quiet $::env($variable)]
+    if {[llength $reference] != 1} {
+      error "karpathos_fec.sdc: $variable names no single pin ($::env($variable))"
+    }
+    if {$clock eq "clk_core"} {
+      set core_at [list -clock $clock -reference_pin $reference]
+    } else {
+      set ring_at [list -clock $clock -reference_pin $reference]
+    }
+  }
+}
+
 # LLR input, west edge: the channel emulator is adjacent
 set llr_budget [expr {0.3996 * $core_period}]
 set llr_inputs [get_ports {llr_in_valid llr_in_sof llr_in_data[*]}]

@@ -13,6 +13,27 @@ proc path_line {kind direction path_end} {
   puts $::out [format "PATH %s %s %.1f %s %s" $kind $direction [sta::time_sta_ui [$path_end slack]] $start $end]
 }
 
+# PORT REFERENCE
+# The register that the top's port budgets count from in each clock. The top alone finds it as its
+# SDC does; the flat design is given the top's by the check, and fails without it.
+if {$view ne "partition"} {
+  foreach clock {clk_core clk_ring} variable {PORT_REFERENCE_CORE PORT_REFERENCE_RING} {
+    if {$view eq "flat"} {
+      if {![info exists ::env($variable)]} {
+        error "flat_timing: the flat view needs $variable, the top alone's reference register"
+      }
+      set pin $::env($variable)
+    } else {
+      set words [at_mean_arrival $clock]
+      if {[llength $words] != 4} {
+        error "flat_timing: no reference register for $clock in the top alone"
+      }
+      set pin [get_full_name [lindex $words 3]]
+    }
+    puts $out "REFERENCE $clock $pin"
+  }
+}
+
 # WHOLE DESIGN
 foreach kind {setup hold} side {max min} {
   figure ${kind}_wns_ps [sta::time_sta_ui [sta::worst_slack_cmd $side]]

@@ -16,8 +16,10 @@ SKEW_SHARE = 0.05
 SKEW_FLOOR_PS = 30.0
 
 
-def run_sessions(args, script, sessions):
-    """Run one timing session for each (view, corner, mode), a few at a time."""
+def run_sessions(args, script, sessions, extra_env=None):
+    """Run one timing session for each (view, corner, mode), a few at a time.
+
+    extra_env maps a session to further environment settings of its own."""
     os.makedirs(args.out, exist_ok=True)
     tool = shlex.split(args.tool)
     if not tool:
@@ -40,6 +42,7 @@ def run_sessions(args, script, sessions):
             "PLATFORM_DIR": args.platform,
             "TIMING_REPORT": os.path.abspath(report),
         })
+        env.update((extra_env or {}).get(session, {}))
         start = time.time()
         try:
             with open(log, "w") as out:
@@ -112,10 +115,63 @@ def paths(lines, kind, direction, count):
     return sorted(found)[:count]
 
 
+def references(lines):
+    found = {}
+    for line in lines:
+        words = line.split()
+        if len(words) == 3 and words[0] == "REFERENCE":
+            found[words[1]] = words[2]
+    return found
+
+
+REFERENCE_VARIABLES = {"clk_core": "PORT_REFERENCE_CORE", "clk_ring": "PORT_REFERENCE_RING"}
+
+
 def check_flat(args):
-    sessions = [(view, corner, mode) for view in ("flat", "partition", "top") for corner in CORNERS for mode in MODES]
-    results, errors = run_sessions(args, os.path.join(args.scripts, "flat_timing.tcl"), sessions)
+    """Each level alone first, then the flat design with the top alone's port reference registers, so
+    that the flat budgets count from the same registers whichever partition holds the flat mean."""
+    script = os.path.join(args.scripts, "flat_timing.tcl")
+    alone = [(view, corner, mode) for view in ("partition", "top") for corner in CORNERS for mode in MODES]
+    results, errors = run_sessions(args, script, alone)
     failures = list(errors)
+    flat_env = {}
+    for corner in CORNERS:
+        for mode in MODES:
+            top = results.get(("top", corner, mode))
+            if top is None:
+                continue
+            found = references(top)
+            missing = [clock for clock in REFERENCE_VARIABLES if clock not in found]
+            if missing:
+                failures.append(f"top {corner} {mode}: no reference register for {' '.join(missing)}")
+                continue
+            flat_env[("flat", corner, mode)] = {REFERENCE_VARIABLES[clock]: found[clock] for clock in REFERENCE_VARIABLES}
+    if args.reference_override:
+        clock, pin = args.reference_override.split("=", 1)
+        for env in flat_env.values():
+            env[REFERENCE_VARIABLES[clock]] = pin
+    flat_sessions = [("flat", corner, mode) for corner in CORNERS for mode in MODES]
+    for session in flat_sessions:
+        if session not in flat_env:
+            failures.append(f"{' '.join(session)}: not run, the top alone gave no reference registers")
+    flat_results, flat_errors = run_sessions(args, script, [s for s in flat_sessions if s in flat_env], flat_env)
+    failures += flat_errors
+    results.update(flat_results)
+    sessions = flat_sessions + alone
+
+    print("\nport reference registers (top alone, flat)")
+    for corner in CORNERS:
+        for mode in MODES:
+            top = results.get(("top", corner, mode))
+            flat = results.get(("flat", corner, mode))
+            if top is None or flat is None:
+                continue
+            top_found, flat_found = references(top), references(flat)
+            for clock in REFERENCE_VARIABLES:
+                print(f"  {corner} {mode} {clock:<8} {top_found.get(clock, '-')}  {flat_found.get(clock, '-')}")
+                if top_found.get(clock) != flat_found.get(clock):
+                    failures.append(f"flat {corner} {mode}: {clock} budgets count from {flat_found.get(clock, 'no register')}, "
+                                    f"not the top alone's {top_found.get(clock, '-')}")
 
     print("\nview       corner mode   setup WNS  setup TNS  hold WNS  hold TNS   into setup/hold   out of setup/hold   scan setup/hold  (ps)")
     for session in sessions:
@@ -230,6 +286,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=1200)
     parser.add_argument("--paths", type=int, default=5)
+    parser.add_argument("--reference-override", metavar="CLOCK=PIN",
+                        help="give the flat sessions this reference register instead of the top alone's (a test of the check)")
     args = parser.parse_args()
 
     args.levels_dir = levels_folder(args)
