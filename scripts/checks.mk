@@ -4,6 +4,7 @@
 # build/own_checks/<check>/. REVISION=eco and REVISION=grade read build/LEVEL_REVISION at the
 # revision's clock, write to build/signoff/own_checks-REVISION/<check>/ and add the count of the
 # instances that the revision's rounds and those before them touched since the base.
+# REVISION=compact reads the derivative's folders at 833.3 ps.
 REVISION ?= base
 OWN_CHECKS := flat-timing scan-shift reset-four-state slvt-share port-skew
 OWN_CHECK_LEVELS := fec_partition karpathos_fec
@@ -19,8 +20,13 @@ CHECK_DIR_fec_partition = $(call revision_dir,$(REVISION),fec_partition)
 CHECK_DIR_karpathos_fec = $(call revision_dir,$(REVISION),karpathos_fec)
 CHECK_PERIOD_PS = $(REVISION_PERIOD_$(REVISION))
 OWN_CHECKS += eco-count
+else ifeq ($(REVISION),compact)
+OWN_CHECKS_DIR := $(BUILD)/signoff/own_checks-compact
+CHECK_DIR_fec_partition = $(BUILD)/fec_partition_compact
+CHECK_DIR_karpathos_fec = $(BUILD)/karpathos_fec_compact
+CHECK_PERIOD_PS = $(COMPACT_PERIOD_PS)
 else
-$(error REVISION is base, eco or grade, not $(REVISION))
+$(error REVISION is base, eco, grade or compact, not $(REVISION))
 endif
 CHECK_FOLDERS = --partition-dir $(CHECK_DIR_fec_partition) --top-dir $(CHECK_DIR_karpathos_fec)
 
@@ -98,14 +104,16 @@ eco-count:
 # RELEASED LAYOUTS
 # Every revision's routed layout of both levels, bit for bit as released. runs/layouts.sha256 is
 # written by layout-hashes-list from a release build in a clean clone, and only then.
-RELEASED_LAYOUTS := $(foreach level,$(OWN_CHECK_LEVELS),$(foreach revision,base eco grade,\
+# The compact derivative's layouts are built by the variant's make (make compact).
+RELEASED_LAYOUTS := $(foreach level,$(OWN_CHECK_LEVELS),$(foreach revision,base eco grade compact,\
   build/$(level)$(if $(filter base,$(revision)),,_$(revision))/final.def))
+RELEASED_BUILDS := $(addprefix $(CURDIR)/,$(filter-out %_compact/final.def,$(RELEASED_LAYOUTS))) compact
 
 .PHONY: layout-hashes layout-hashes-list layout-hashes-test
-layout-hashes: $(addprefix $(CURDIR)/,$(RELEASED_LAYOUTS))
+layout-hashes: $(RELEASED_BUILDS)
 	$(PYTHON) scripts/layout_hashes.py runs/layouts.sha256
 
-layout-hashes-list: $(addprefix $(CURDIR)/,$(RELEASED_LAYOUTS))
+layout-hashes-list: $(RELEASED_BUILDS)
 	@{ echo "# SHA-256 of each revision's final.def as released, written by make layout-hashes-list"; \
 	  echo "# from the release build of commit $$(git rev-parse --short HEAD) in a clean clone"; \
 	  sha256sum $(RELEASED_LAYOUTS); } > runs/layouts.sha256

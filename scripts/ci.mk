@@ -13,7 +13,8 @@ CI_PINS = SYNTH_THREADS=$(CI_SYNTH_THREADS) PNR_THREADS=$(CI_PNR_THREADS) \
   EQCHECK_THREADS=$(CI_EQCHECK_THREADS) SIGNOFF_JOBS=$(CI_EARLY_JOBS)
 
 # The unit benches build the core with four compile jobs. The ECO revision and the grade are built
-# from the routed base and their layouts compared with the released ones.
+# from the routed base and their layouts compared with the released ones. The compact derivative is
+# built through detailed routing at both levels from the synthesized netlists.
 CI_PLAN = \
   signoff-ci-fec_partition/$(CI_SIGNOFF_JOBS) \
   signoff-ci-karpathos_fec/$(CI_SIGNOFF_JOBS) \
@@ -32,6 +33,14 @@ CI_PLAN = \
   layout-hashes/1/grade \
   equivalence-grade-fec_partition/$(CI_EQCHECK_THREADS)/grade \
   equivalence-grade-karpathos_fec/$(CI_EQCHECK_THREADS)/grade \
+  compact-fec_partition/$(CI_PNR_THREADS)/synth \
+  compact-karpathos_fec/$(CI_PNR_THREADS)/compact-fec_partition \
+  early-compact-fec_partition/$(CI_EARLY_JOBS)/compact-fec_partition \
+  equivalence-compact-fec_partition/$(CI_EQCHECK_THREADS)/compact-fec_partition \
+  early-compact-karpathos_fec/$(CI_EARLY_JOBS)/compact-karpathos_fec \
+  equivalence-compact-karpathos_fec/$(CI_EQCHECK_THREADS)/compact-karpathos_fec \
+  compact-check-floorplan/1/compact-karpathos_fec \
+  compact-check-floorplan-test/1/top-route \
   eco-count-test/1 \
   layout-hashes-test/1 \
   model-test/1 \

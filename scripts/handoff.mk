@@ -1,17 +1,20 @@
 # HAND-OFF VIEWS
-# The three revisions are handed over side by side, each level in build/handoff/<revision>/<level>/.
-# The ECO revision and the grade are read from the folders that eco/eco.mk builds, with the file
-# names of the base, and take their periods from there.
+# The four revisions are handed over side by side, each level in build/handoff/<revision>/<level>/.
+# The ECO revision and the grade are read from the folders that eco/eco.mk builds, and the compact
+# derivative from those of flow/flow.mk's variant, with the file names of the base, and take their
+# periods from there.
 .SECONDEXPANSION:
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_tmp
-HANDOFF_REVISIONS := base eco grade
+HANDOFF_REVISIONS := base eco grade compact
 HANDOFF_PERIOD_base := 869.6
 HANDOFF_PERIOD_eco = $(ECO_PERIOD_PS)
 HANDOFF_PERIOD_grade = $(GRADE_PERIOD_PS)
+HANDOFF_PERIOD_compact = $(COMPACT_PERIOD_PS)
 HANDOFF_SUFFIX_base :=
 HANDOFF_SUFFIX_eco := _eco
 HANDOFF_SUFFIX_grade := _grade
+HANDOFF_SUFFIX_compact := _compact
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_CORNER_ss := SS
 HANDOFF_CORNER_tt := TT
@@ -19,7 +22,7 @@ HANDOFF_CORNER_ff := FF
 HANDOFF_MODES := func shift
 HANDOFF_THREADS := 2
 
-.PHONY: handoff $(addprefix handoff-,$(HANDOFF_REVISIONS) $(LEVELS)) pin-tables pin-tables-check
+.PHONY: handoff $(addprefix handoff-,$(HANDOFF_REVISIONS) $(LEVELS)) handoff-compact-views pin-tables pin-tables-check
 
 handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 
@@ -128,11 +131,20 @@ $(foreach revision,eco grade,$(eval $(call handoff_eco_rules,$(revision))))
 
 # REVISIONS
 # Each revision ends with a list of its files and their checksums, and with the pin tables checked
-# against its abstracts, since the pins are frozen for every revision.
-$(addprefix handoff-,$(HANDOFF_REVISIONS)): handoff-%: $(HANDOFF_DIR)/%/manifest.txt
+# against its abstracts, since the pins are frozen for every revision. The derivative's build is
+# brought up to date first by a make of its own, since its rules live in the variant's make.
+$(addprefix handoff-,$(filter-out compact,$(HANDOFF_REVISIONS))): handoff-%: $(HANDOFF_DIR)/%/manifest.txt
 	@for level in $(LEVELS); do \
 	  $(PYTHON) scripts/pin_table.py --check $(HANDOFF_DIR)/$*/$$level/$$level.lef doc/pins_$$level.rst || exit 1; \
 	done
+
+handoff-compact-views: $(HANDOFF_DIR)/compact/manifest.txt
+	@for level in $(LEVELS); do \
+	  $(PYTHON) scripts/pin_table.py --check $(HANDOFF_DIR)/compact/$$level/$$level.lef doc/pins_$${level}_compact.rst || exit 1; \
+	done
+
+handoff-compact: compact
+	+$(MAKE) --no-print-directory handoff-compact-views
 
 $(addprefix handoff-,$(LEVELS)): handoff-%: $$(foreach revision,$$(HANDOFF_REVISIONS),$$(call handoff_files,$$(revision),$$*))
 
