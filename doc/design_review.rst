@@ -282,3 +282,97 @@ it.
      - ``doc/integration.rst`` now says that a functional change after
        tapeout needs a new base layer set, not a metal-only ECO.
      - ``doc/integration.rst`` (No spare cells)
+
+
+Floorplan review of the compact derivative
+------------------------------------------
+
+The derivative's floorplan plan (``doc/floorplan.rst``, Compact derivative) was
+read against the specification and the block requirements before the build,
+by a reviewer who had only those three documents and the kit's files. Nine
+findings came of it; the plan was changed for K2, K5 and K9 before the first
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - K1
+     - The plan starts at 66.2% utilization where the released partition
+       starts at 57%; at 57% the netlist needs 33,600 um2, so the 29,000 um2
+       goal rules it out. Outside the macros and halos 24,098 um2 remain, which
+       cell growth of 8 to 24% would fill to 67 to 77%.
+     - high
+     - The derivative's own target is at least 66% (its floorplan check),
+       the released revisions keep 57%. Judged at placement and global route
+       before detailed routing.
+     - CP1 (placement 68.4%, global route 31.5% of the tracks, overflow
+       cleared), ``runs/compact.rst``
+   * - K2
+     - At 135.216 x 213.84 um the 22 bands hold 1,100 of the 1,114 M6 tracks
+       that make a third of the layer (32.9%).
+     - medium
+     - Outline changed to 133.92 x 216.0 um (28,926.7 um2, 1:1.61), which
+       holds 23 bands, 34.1%; the top becomes 204,052 um2.
+     - floorplan check of CP1 (band share), ``make compact-check-floorplan``
+   * - K3
+     - The band pattern is centred only to 0.064 um, so the MX row's bands at
+       the top lie 0.048 to 0.064 um off the R0 row's lattice.
+     - low
+     - None: both rows keep 50 whole tracks a band, and the M6 straps keep
+       more than 1.5 um from every band of both rows.
+     - top floorplan check (bands, no M6 supply wire in a band)
+   * - K4
+     - Sorting pin names with a plain sort gives ``[0], [10] ... [19], [1]``,
+       out of index order.
+     - medium
+     - The derivative sorts in dictionary order, in which bit 9 precedes bit
+       10; the floorplan check fails any bus out of index order.
+     - floorplan check (bus bits in index order) at both levels; pin tables
+       ``doc/pins_*_compact.rst``
+   * - K5
+     - The macros' current stays put, so the logic's current density rises by
+       20%, not 17%. If the M5 straps carry most of the drop, each carries 96%
+       of the released current at a 4.32 um pitch, and a split of the released
+       1.002% with much of it above M5 would give 1.11%.
+     - medium
+     - The drop estimate was redone on the stripe current; sign-off feeds the
+       partition at its M6 straps, so no part lies above them. A static drop
+       run on the first routed layout decides whether wider M5 straps are
+       needed.
+     - ``--only ir`` run on CP1, then the release run
+   * - K6
+     - A 16 um top mesh meets a 20 um bump grid only every 80 um, so at most
+       7 of 16 bumps would land on a strap.
+     - high (as stated)
+     - None in the block: sign-off feeds the top at its M9 supply pins, which
+       are the mesh's straps, and no bump grid is given. A chip that puts
+       bumps on another pitch must land them on the straps
+       (``doc/integration.rst``).
+     - top static drop in the release run
+   * - K7
+     - The plan gave no core slack at 833.3 ps and keeps no ECO reserve; the
+       control path into a store macro keeps 24.1 + 33.3 - 25 = 32.4 ps beyond
+       the flow's margin, and the SRAM's view is typical only.
+     - medium
+     - Each stage's slack is read before the next; the store slacks are
+       marked as estimates. The released top lost 16.3 ps from global route
+       to sign-off (T10), against the 40 ps kept.
+     - CP1 and CT1 stage slacks, sign-off's setup
+   * - K8
+     - At a 0.384 um step a layer's pins fall up to 0.015 um off its tracks.
+     - low
+     - None: the floorplan stage snaps every pin to its layer's track.
+     - DEF of CP1 (every pin on its track)
+   * - K9
+     - The top area was 204,958.3 um2 rather than 204,957.3, the M5 pairs take
+       8.9% of the tracks with spacing, and the rows between the halos are
+       97.74 um wide.
+     - low
+     - Text corrected with the new outline.
+     - ``doc/floorplan.rst``

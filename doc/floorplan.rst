@@ -369,3 +369,176 @@ reads both DEFs with the level's flow settings and fails on any miss.
 ``make check-floorplan`` runs the check on the placed DEFs. The placed part
 takes any later DEF as well, and ``make check-routed`` runs it on the routed
 ``final.def`` of both levels.
+
+Compact derivative
+------------------
+
+The compact derivative is a fourth implementation, meant for tiling. It uses
+the same RTL and the same synthesized netlists (``CORES = 2``) with its own
+floorplan, pins, grid, placement, chains, trees and routing at both levels, and
+it is built at 833.3 ps (1.2 GHz) from the first stage. The stages are the
+released ones (``make compact``, folders ``build/fec_partition_compact`` and
+``build/karpathos_fec_compact``). Its values stand in
+``flow/compact/partition.tcl`` and ``flow/compact/top.tcl``,
+which the stages read after the released settings when ``FLOW_VARIANT`` is
+``compact``. The released revisions set no variant and build as before.
+
+The targets are a partition of at most 29,000 um2 at about 1:1.6, long side
+perpendicular to the spine, every port on the edge that faces the spine, M1 to
+M6 with a third of the M6 tracks left to the chip's buses and a static drop
+within 1.1%; a top of at most 206,000 um2 with the released channel, margin
+and spine rules and a drop within 1.9%; bus pins in bit-index order on every
+edge at both levels; and SLVT at most 35% at each level. The plan below was
+reviewed before the build; the findings and what covers them are in
+``doc/design_review.rst`` (rows K1 to K9).
+
+Partition outline
+^^^^^^^^^^^^^^^^^
+
+The outline is fixed in the settings rather than sized from a utilization.
+Widths step by 0.432 um and heights by 2.16 um, as released. The candidates
+nearest 29,000 um2 at about 1:1.6 are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - width x height
+     - area
+     - height / width
+     - M6 bands, share
+   * - 135.648 x 213.84 um
+     - 29,007.0 um2 (over)
+     - 1.576
+     - 22, 32.9%
+   * - 135.216 x 213.84 um
+     - 28,914.6 um2
+     - 1.581
+     - 22, 32.9%
+   * - 133.92 x 216.00 um (chosen)
+     - 28,926.7 um2
+     - 1.613
+     - 23, 34.1%
+
+We take 133.92 x 216.0 um, because at 213.84 um the band pattern holds only
+1,100 of the 1,114 tracks that make a third of M6, while 216.0 um holds 23
+bands. Cells with flops at the area of their scan twins (14,940.9 um2) and the
+six macros (4,213.4 um2) take 66.2% of it at the start, against 56.7% in the
+released partition. That is the derivative's own target, since 57% would need
+33,600 um2. Outside the macros and their halos 24,098 um2 remain for cells,
+which the 8 to 24% growth from the scan netlist to routing that this kit shows
+would fill to 67 to 77%.
+
+Macros
+^^^^^^
+
+The data flow is the released one, so the columns keep their sides. Frames
+arrive from the spine on the south edge and are written into the C arrays, the
+combiner reads C and X and feeds the cores, and the writer and drain work on X
+towards the result pins.
+
+- The C column is flush west in MY (pins facing east), the X column flush east
+  in R0 (pins facing west), both from the north edge and 0.48 um apart.
+- Each column is 126.96 um tall, which leaves 89.04 um of full-width rows below
+  the columns (released 106.32 um) for the cores and the port logic.
+- 100.48 um lie between the columns, 96.48 um of rows once the 2 um halos are
+  cut (released 107.28 um).
+- Every ``fakeram_256x64`` has 139 signal pins on M4 along its 42 um edge.
+  Macro origins fall on the 0.048 um grid, so the pins sit on M4 tracks, and
+  the halo holds 41 M5 tracks for the escapes.
+
+Pins
+^^^^
+
+All 191 signal pins stay on the south edge, alternately on M5 and M3, one every
+0.192 um, each snapped to its layer's track and centred on the edge: 36.48 um
+from 48.72 to 85.20 um, 27% of the edge. The groups keep the released order
+(frame input, its credit, core reset, ring and scan inputs, ``clk_core`` and
+``clk_ring`` at the middle, scan and ring outputs, ring reset, result credit
+and result bus). Within each bus the bits stand in index order from west to
+east (``pin_index_order``). The released layouts sort the ports' handles
+rather than their names, so their bus bits are out of index order; the
+derivative sorts the names in dictionary order (``flow/common/pins.tcl``), in
+which bit 9 comes before bit 10.
+
+Reserved M6 bands
+^^^^^^^^^^^^^^^^^
+
+The released rule on the new height gives 23 bands of 3.2 um at a pitch of
+9.6 um, a share of 23 x 3.2 / 216.0 = 34.1%. The pattern is centred to the
+nearest 0.064 um, so a mirrored copy lies within 0.064 um of the unmirrored
+pattern; the M6 straps keep more than 1.5 um from every band, which absorbs
+that.
+
+Power grid and static drop
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The released pattern with M5 strap pairs every 4.32 um instead of 5.4 um; the
+M1 and M2 rails, the M6 pairs between the bands (the supply pins) and the
+macro grid are unchanged.
+
+- The released partition read 1.002% of static drop at 1.2 GHz
+  (``runs/eco_partition.rst``). The macros stay where they were, so the
+  logic's current density rises by about 20% (the same current on 24,100
+  instead of 28,900 um2).
+- Sign-off feeds the partition at its supply pins, the M6 straps, so the drop
+  lies in the M5 straps, the vias and the rails. By the kit's resistances the
+  M5 straps carry most of it. A strap collects the current of its stripe, so
+  at 4.32 um each carries 0.8 x 1.2 = 96% of the released current, and the
+  rails 77%. The estimate is thus about the released 1.0%.
+- The share of each layer has not been measured. The first static drop run
+  of the derivative decides whether wider M5 straps are needed.
+- The M5 pairs with their spacing take about 9% of the layer's tracks
+  (released 7%).
+
+Timing at 833.3 ps
+^^^^^^^^^^^^^^^^^^
+
+- The released partition's longest paths lie inside the two cores (survivor
+  selection, upper descent, soft output); at 800 ps its flow missed them by
+  3.2 ps before the grade's round (``runs/eco_grade.rst``). The smaller
+  outline packs the same cores closer, so wires there get no longer, but the
+  derivative has no ECO reserve: the flow keeps 25 ps of setup, and a run is
+  judged at placement and global route before detailed routing.
+- Store to combiner: the SRAM's read data into the combiner's weights kept
+  +74.6 ps at 800 ps in the released grade, and the control state into a store
+  macro's pins +24.1 ps. At 833.3 ps these gain 33.3 ps, and the outline is
+  10.8 um narrower and 17.3 um lower. The SRAM's Liberty has a typical view
+  only, so these slacks at SS are estimates.
+- Partition ports: every port is registered and takes half the period
+  (416.7 ps); no port path of the released grade came within 80 ps at 800 ps.
+
+Top
+^^^
+
+The released rules are applied to the compact partition: two rows of three,
+P0 to P2 north in R0 and P3 to P5 south in MX, channels of 9.936 um, an edge
+margin of 4.32 um, and a spine of at least 30 um with the top's cells at 45%
+density (1,194 um2 give 6.2 um, so 30 um), grown until 216.0 + spine is a
+multiple of 9.6 um, which gives 33.6 um.
+
+- Width 3 x 133.92 + 2 x 9.936 + 2 x 4.32 = 430.272 um.
+- Height 2 x 216.0 + 33.6 + 2 x 4.32 = 474.24 um.
+- Die area 204,052.2 um2 against 206,000 um2 (released 236,295.6 um2).
+
+The ports are as released with bus bits in index order: ``llr_in_*`` (67 pins)
+on the west edge and ``dec_out_*`` (67) on the east, centred on the spine at
+0.192 um on M4 and M6 (12.7 um of the 33.6 um spine). Clocks, resets, ring and
+scan (57 pins) lie on the south edge at 0.144 um on M5 and M3 (8.1 um), below
+the channel between P3 and P4. Signals route on M2 to M7, and M8 and M9 carry
+power.
+
+The top's grid keeps its M5 and M6 pattern. The released top read 1.62% of
+static drop at 1.2 GHz against 1.9% (``runs/eco_top.rst``), and 13.6% less area
+for the same current would give about 1.87%. The drop peaked over the
+partition farthest from the M9 supply pins. The derivative's M8 and M9 mesh
+is 16 um instead of 20 um and its M7 pairs stand every 8.64 um instead of
+10.8 um, which shortens the runs between feeds by a fifth. Sign-off feeds the
+top at its M9 supply pins, which are the mesh's straps; a chip's bump pitch is
+an integration matter (``doc/integration.rst``).
+
+Port budgets at the top are those of the 1.2 GHz revision: LLR inputs 333 ps
+(39.96% of the period), decoded outputs and ``dec_out_ready`` 417 ps
+(50.04%), ring ports 9 ns of 20 ns, and shift as released. The released top's
+worst paths at 1.2 GHz start at ``dec_out_ready``. The flow keeps 40 ps of
+setup at global route (released 55 ps, which held a reserve for the ECO); the
+released top lost 16.3 ps from global route to sign-off (T10).
