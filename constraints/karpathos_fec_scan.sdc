@@ -41,6 +41,21 @@ if {$sdc_mode eq "shift"} {
 source /opt/signoff/sdc.tcl
 set core_at [at_mean_arrival clk_core]
 set ring_at [at_mean_arrival clk_ring]
+
+# The flat own check names the top alone's reference registers, as in karpathos_fec.sdc.
+foreach {clock variable} {clk_core PORT_REFERENCE_CORE clk_ring PORT_REFERENCE_RING} {
+  if {[info exists ::env($variable)]} {
+    set reference [get_pins -quiet $::env($variable)]
+    if {[llength $reference] != 1} {
+      error "karpathos_fec_scan.sdc: $variable names no single pin ($::env($variable))"
+    }
+    if {$clock eq "clk_core"} {
+      set core_at [list -clock $clock -reference_pin $reference]
+    } else {
+      set ring_at [list -clock $clock -reference_pin $reference]
+    }
+  }
+}
 set core_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_ends [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$core_at -max [expr {0.5 * $core_period}] $core_chains

@@ -284,6 +284,44 @@ it.
      - ``doc/integration.rst`` (No spare cells)
 
 
+Reading of release 1.1
+----------------------
+
+Release 1.1 was read again before the compact derivative. Two findings came
+of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - finding
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - H1
+     - Flat timing of the grade read +2.9 ps on the path from partition P3
+       to ``scan_out[0]``, against +31.8 ps on the top alone. The port
+       budgets count from the register nearest the mean clock arrival, which
+       in the flat design lay inside partition P2, so the reading moved with
+       that choice rather than with the layout.
+     - medium
+     - The flat sessions run after the top alone and name its reference
+       register of each clock to both of the top's SDC files
+       (``PORT_REFERENCE_CORE``, ``PORT_REFERENCE_RING``); the check fails if
+       the flat and the top's references differ or the name matches no pin.
+     - ``make flat-timing`` of every revision, ``runs/own_checks.rst``
+       (Port reference of the flat check)
+   * - H2
+     - The grade's own checks first failed in the release clone because the
+       top's run was started outside ``make``, so the chain reports had not
+       been copied beside the layout.
+     - low
+     - The derivative's release runs through ``make signoff`` alone, and
+       ``runs/release.rst`` gives the commands in order.
+     - ``runs/release.rst`` (Release 1.2)
+
+
 Floorplan review of the compact derivative
 ------------------------------------------
 

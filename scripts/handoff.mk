@@ -22,7 +22,7 @@ HANDOFF_CORNER_ff := FF
 HANDOFF_MODES := func shift
 HANDOFF_THREADS := 2
 
-.PHONY: handoff $(addprefix handoff-,$(HANDOFF_REVISIONS) $(LEVELS)) handoff-compact-views pin-tables pin-tables-check
+.PHONY: handoff $(addprefix handoff-,$(HANDOFF_REVISIONS) $(LEVELS)) handoff-compact-views pin-tables pin-tables-compact pin-tables-check
 
 handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 
@@ -164,6 +164,12 @@ $(addprefix $(HANDOFF_DIR)/,$(addsuffix /manifest.txt,$(HANDOFF_REVISIONS))): $(
 pin-tables: $(foreach level,$(LEVELS),$(HANDOFF_DIR)/base/$(level)/$(level).lef)
 	@for level in $(LEVELS); do \
 	  $(PYTHON) scripts/pin_table.py $(HANDOFF_DIR)/base/$$level/$$level.lef doc/pins_$$level.rst || exit 1; \
+	done
+
+# The derivative's tables come from its own abstracts (make handoff-compact first).
+pin-tables-compact:
+	@for level in $(LEVELS); do \
+	  $(PYTHON) scripts/pin_table.py $(HANDOFF_DIR)/compact/$$level/$$level.lef doc/pins_$${level}_compact.rst || exit 1; \
 	done
 
 pin-tables-check: $(foreach level,$(LEVELS),$(HANDOFF_DIR)/base/$(level)/$(level).lef)
