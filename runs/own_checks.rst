@@ -571,3 +571,67 @@ Not run or not covered
   applies both resets together; a reset of one domain alone and in mid-traffic
   belongs to the top-level testbench.
 - The scan shift was run in the four-state simulator only, not in Verilator.
+
+Port reference of the flat check
+--------------------------------
+
+The top's port budgets count from the register whose clock arrival is nearest
+the mean of all registers (``at_mean_arrival``). In the flat design every
+partition's registers take part, so that register may lie inside any
+partition; the common clock path that pessimism removal credits then depends
+on that choice. On the grade it lay in P2, and the path from P3 to
+``scan_out[0]`` read +2.9 ps flat against +31.8 ps on the top alone.
+
+The flat check now runs each level alone first, reads the top alone's
+reference register of each clock (``REFERENCE`` lines of its report), and
+gives it to the flat sessions, whose two SDC files take it in place of their
+own choice (``PORT_REFERENCE_CORE``, ``PORT_REFERENCE_RING``). The check fails
+when a flat session's reference differs from the top's, or when the name
+matches no single pin (the SDC stops). Both failures were seen on the base:
+a name of no pin (``--reference-override
+clk_core=u_partition_1/no_such_register/CLK``: the SDC stopped in every flat
+session, exit 1) and a partition's register
+(``clk_core=u_partition_3/frame_in_valid_q$_SDFF_PP0_/CLK``: four
+``budgets count from`` failures, exit 1). The first version of the change
+named the register only to ``karpathos_fec.sdc``; the scan SDC kept its own
+choice, and the grade still read +2.9 ps on the scan path, which a path
+report showed capturing at a register of P2. Both SDC files take it since
+``4464685``.
+
+``make flat-timing REVISION=...`` on every revision at ``4464685`` (the
+earlier readings, by the earlier method, are in the sections above and in
+``eco_grade.rst``):
+
+.. list-table:: Flat slack at SS (func) and hold at SS / FF, ps
+   :header-rows: 1
+
+   * - revision
+     - flat setup
+     - flat scan ends (earlier method)
+     - flat hold SS / FF
+     - top alone setup
+   * - base, 869.6 ps
+     - +42.1
+     - +65.9 (+34.2)
+     - +28.3 / +12.5
+     - +42.1
+   * - ECO revision, 833.3 ps
+     - +30.1
+     - +47.9 (-)
+     - +28.3 / +12.5
+     - +33.6
+   * - grade, 800.0 ps
+     - +22.1
+     - +32.3 (+2.9)
+     - +26.2 / +12.4
+     - +22.1
+   * - compact derivative, 833.3 ps
+     - +21.7
+     - +21.7
+     - +27.5 / +13.2
+     - +21.3
+
+With the top's reference the flat figures stand within a few ps of the
+lower of the two levels alone. The check trusts both SDC files to apply the
+named register; it reads the name back from the flat session, not from each
+port's constraint.
