@@ -109,3 +109,70 @@ level), band share 34.1% in the partition and in both rows of the top, and the
 released checks of macros, keep-outs, pins, layers and chains. Run with the
 derivative's settings on the released layouts it fails on outline,
 utilization, die area and pin order (``make compact-check-floorplan-test``).
+
+SCP1: whole sign-off run of the partition
+-----------------------------------------
+
+``signoff run signoff/fec_partition.toml -D revision=compact -j 12 --record``
+at commit ``0ada9d6`` (the partition's inputs are unchanged since), 70
+minutes beside other runs. It ended:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 4001 s
+   figures: ... die_area_um2=28927 ... cell_area_um2=16183 ... power_mw=107.49
+            period_ns=0.8333 setup_slack_ns=0.039155 hold_slack_ns=0.012934 ...
+   SIGNOFF PASS fec_partition-compact: 28 passed; not applicable: frozen, antenna,
+         rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SCP1
+   * - setup at SS, func / shift
+     - +39.2 / +4,712.9 ps (``candidate_metric_q`` to ``survivor_q`` in a core)
+   * - setup at TT / FF
+     - +223.2 / +267.9 ps
+   * - hold at SS / TT / FF, both modes
+     - +28.1 / +19.7 / +12.9 ps
+   * - clock
+     - port registers within 4.3 ps of the mean arrival at SS (window
+       41.7 ps), slew at most 53.5 ps
+   * - static IR drop
+     - VDD 1.093% (7.65 mV, limit 1.1%) at the clock root buffer on the
+       south edge, VSS 0.798%
+   * - power on the workload
+     - 107.5 mW at 833.3 ps
+   * - DRC, LVS, routing
+     - 0 judged markers on 62 of 308 windows; LVS clean; 0 router
+       violations
+   * - coverage, mutants
+     - 99.66% of lines, 98.73% of branches; 30 of 30 and 18 of 20
+   * - die area (goal at most 29,000 um2)
+     - 28,926.7 um2
+
+The drop sits 0.007% under its limit, at ``clkbuf_0_clk_core`` (66.96,
+0.27 um): the clock root buffer stands in the bottom row beside the clock
+pins, where the nearest M6 pair lies above the first band, 4 to 10 um away.
+The released partition's worst point was over the cores at 1.002%
+(``eco_partition.rst``). The grid passes as planned, with no margin to
+spare; a later change that adds current near the pins would need a strap
+below the first band.
+
+STC0: top, figures ahead of the release run
+-------------------------------------------
+
+``signoff run signoff/karpathos_fec.toml -D revision=compact --only
+design,bench,size,placement,routing,slack,sdc,constrained,exceptions,clocks,electrical,goals
+--record -j 8`` (5 minutes), then ``--only power,ir --record`` on SCP1's
+report (STC0b, 24 minutes). All judged checks passed: setup +22.0 ps at SS
+(func), hold +14.4 ps, die area 204,052.2 um2 against the goal of
+206,000 um2, frame interval 2,731 cycles, 647.0 mW on the workload (each
+partition counted with SCP1's 107.5 mW), and a static drop of 1.442% on VDD
+(10.1 mV over P2) and 1.061% on VSS, against 1.9%. The released top read
+1.62% at 1.2 GHz on 13.6% more area; the 16 um mesh and the closer M7 pairs
+more than made up the higher density.
+
+These runs wrote the derivative's main figures into ``runs/signoff.csv``,
+which the ``record`` check of the release runs compares with.

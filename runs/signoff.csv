@@ -15,6 +15,22 @@ fec_partition,setup_slack_ns,0.051635
 fec_partition,synth_cells,87472
 fec_partition,timed_endpoints,122948
 fec_partition,wire_length_um,546049
+fec_partition-compact,bench_frame_interval_cycles,2731
+fec_partition-compact,bench_frame_latency_cycles,18715
+fec_partition-compact,bench_ring_latency_max_cycles,7
+fec_partition-compact,cell_area_um2,16183
+fec_partition-compact,core_area_um2,28926.7
+fec_partition-compact,die_area_um2,28926.7
+fec_partition-compact,excepted_endpoints,49160
+fec_partition-compact,exceptions,5
+fec_partition-compact,hold_slack_ns,0.012934
+fec_partition-compact,max_delays_ns,10.8333
+fec_partition-compact,period_ns,0.8333
+fec_partition-compact,power_mw,107.494
+fec_partition-compact,setup_slack_ns,0.039155
+fec_partition-compact,synth_cells,87472
+fec_partition-compact,timed_endpoints,122948
+fec_partition-compact,wire_length_um,536037
 fec_partition-eco,bench_frame_interval_cycles,2731
 fec_partition-eco,bench_frame_latency_cycles,18715
 fec_partition-eco,bench_ring_latency_max_cycles,7
@@ -63,6 +79,22 @@ karpathos_fec,setup_slack_ns,0.045339
 karpathos_fec,synth_cells,6356
 karpathos_fec,timed_endpoints,17171
 karpathos_fec,wire_length_um,153113
+karpathos_fec-compact,bench_frame_interval_cycles,2731
+karpathos_fec-compact,bench_frame_latency_cycles,18715
+karpathos_fec-compact,bench_ring_latency_max_cycles,7
+karpathos_fec-compact,cell_area_um2,1934.36
+karpathos_fec-compact,core_area_um2,204001
+karpathos_fec-compact,die_area_um2,204052
+karpathos_fec-compact,excepted_endpoints,6538
+karpathos_fec-compact,exceptions,11
+karpathos_fec-compact,hold_slack_ns,0.014383
+karpathos_fec-compact,max_delays_ns,10.8333
+karpathos_fec-compact,period_ns,0.8333
+karpathos_fec-compact,power_mw,646.977
+karpathos_fec-compact,setup_slack_ns,0.021951
+karpathos_fec-compact,synth_cells,6356
+karpathos_fec-compact,timed_endpoints,17171
+karpathos_fec-compact,wire_length_um,142355
 karpathos_fec-eco,bench_frame_interval_cycles,2731
 karpathos_fec-eco,bench_frame_latency_cycles,18715
 karpathos_fec-eco,bench_ring_latency_max_cycles,7
