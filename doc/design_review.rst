@@ -349,8 +349,10 @@ run.
      - The derivative's own target is at least 66% (its floorplan check),
        the released revisions keep 57%. Judged at placement and global route
        before detailed routing.
-     - CP1 (placement 68.4%, global route 31.5% of the tracks, overflow
-       cleared), ``runs/compact.rst``
+     - CP1 (placement 68.4%, global route 31.5% of the tracks, one bin
+       one track over at the pin row, cleared by detailed routing with no
+       violation),
+       ``runs/compact.rst``
    * - K2
      - At 135.216 x 213.84 um the 22 bands hold 1,100 of the 1,114 M6 tracks
        that make a third of the layer (32.9%).
@@ -383,7 +385,8 @@ run.
        partition at its M6 straps, so no part lies above them. A static drop
        run on the first routed layout decides whether wider M5 straps are
        needed.
-     - ``--only ir`` run on CP1, then the release run
+     - SCP1: 1.093% on VDD at the clock root buffer by the clock pins, under
+       1.1% with no margin to spare (``runs/compact.rst``)
    * - K6
      - A 16 um top mesh meets a 20 um bump grid only every 80 um, so at most
        7 of 16 bumps would land on a strap.
@@ -392,7 +395,7 @@ run.
        are the mesh's straps, and no bump grid is given. A chip that puts
        bumps on another pitch must land them on the straps
        (``doc/integration.rst``).
-     - top static drop in the release run
+     - STC0b: 1.442% at the top with 27 M9 supply pins a net
    * - K7
      - The plan gave no core slack at 833.3 ps and keeps no ECO reserve; the
        control path into a store macro keeps 24.1 + 33.3 - 25 = 32.4 ps beyond
@@ -401,7 +404,8 @@ run.
      - Each stage's slack is read before the next; the store slacks are
        marked as estimates. The released top lost 16.3 ps from global route
        to sign-off (T10), against the 40 ps kept.
-     - CP1 and CT1 stage slacks, sign-off's setup
+     - CP1 and CT1 stage slacks; sign-off setup +39.2 ps (SCP1) and
+       +22.0 ps (STC0)
    * - K8
      - At a 0.384 um step a layer's pins fall up to 0.015 um off its tracks.
      - low

@@ -326,6 +326,10 @@ reads both DEFs with the level's flow settings and fails on any miss.
      - utilization at floorplan
      - 57% within 1.5 points (taps left out)
    * - partition
+     - outline (compact derivative)
+     - the settings' outline, utilization at floorplan at least 66%, die area
+       at most 29,000 um2 (top: at most 206,000 um2)
+   * - partition
      - aspect
      - 1.6 within 0.05
    * - partition
@@ -366,9 +370,14 @@ reads both DEFs with the level's flow settings and fails on any miss.
        stage, the eight ``clk_core`` chains within one flop of each other,
        every scan flop on exactly one chain
 
+With ``pin_index_order`` set (the compact derivative), both levels also
+check that the bits of every bus stand in index order along their edge.
+
 ``make check-floorplan`` runs the check on the placed DEFs. The placed part
 takes any later DEF as well, and ``make check-routed`` runs it on the routed
-``final.def`` of both levels.
+``final.def`` of both levels. ``make compact-check-floorplan`` runs both on
+the derivative with its settings, and ``make compact-check-floorplan-test``
+shows that those settings fail the released layouts.
 
 Compact derivative
 ------------------

@@ -3,7 +3,7 @@ Runs
 
 One line for each run that decided something. Setup figures are at SS
 (0.63 V, 100 C) and 869.6 ps unless the run names another period (833.3 ps
-for the ECO revision, 800.0 ps for the grade), hold at SS and FF. Until a whole sign-off run
+for the ECO revision and the compact derivative, 800.0 ps for the grade), hold at SS and FF. Until a whole sign-off run
 exists, the routed figures come from the flow's own extraction with the
 kit's rules; the top's rest on the partition's views and are estimates. A
 dash means the run did not reach or measure that figure.
@@ -551,3 +551,63 @@ dash means the run did not reach or measure that figure.
      - 0
      - 2,045 (cells)
      - ``release.rst``
+   * - CP0
+     - compact partition, floorplan stage alone at 135.216 x 213.84 um
+     - floorplan
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 28,914.6 (die)
+     - ``compact.rst``
+   * - CP1
+     - compact partition at 133.92 x 216.0 um, 833.3 ps
+     - routed, GDS
+     - +28.9 (placement +47.3, global route +35.9)
+     - 0
+     - +27.5 / +13.2
+     - one M2 bin one track over at global route, cleared
+     - 0
+     - 20,488 (cells), 28,926.7 (die)
+     - ``compact.rst``
+   * - CT1
+     - compact top on CP1, 430.272 x 474.24 um
+     - routed, GDS
+     - +23.9 (global route +42.6)
+     - 0
+     - +38.2 / +14.9
+     - none
+     - 0
+     - 204,052.2 (die)
+     - ``compact.rst``
+   * - SCP1
+     - compact partition (CP1), whole sign-off, ``--record``
+     - SIGNOFF PASS (28 checks)
+     - +39.2
+     - 0
+     - +28.1 / +12.9, both modes
+     - -
+     - 0 (62 of 308 windows)
+     - 16,183 (cells)
+     - ``compact.rst``
+   * - STC0
+     - compact top (CT1), ``--only`` every check with a main figure, ``--record``; power and drop on SCP1 (STC0b)
+     - no sign-off (``--only``): 14 passed, figures recorded
+     - +22.0
+     - 0
+     - +14.4 at FF
+     - -
+     - 0
+     - 1,934 (cells)
+     - ``compact.rst``
+   * - F1
+     - flat own check of every revision with the top's port reference
+     - all pass
+     - base +42.1, ECO +30.1, grade +22.1, compact +21.7
+     - 0
+     - grade +26.2 / +12.4, compact +27.5 / +13.2
+     - -
+     - -
+     - -
+     - ``own_checks.rst``

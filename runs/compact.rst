@@ -60,8 +60,10 @@ run went to GDS in about five minutes on six threads.
 The worst ends before repair at the tree lie in the cores' upper descent and
 soft output, as in the released partition. The layout picture
 (``doc/images/fec_partition_compact.png``) shows the logic packed between and
-below the macro columns; the two global-route edges over capacity lay on M2
-and were cleared by detailed routing. The routed netlist has 101,599 cells,
+below the macro columns. Global routing left one bin over capacity (19 of 18
+horizontal tracks on M2), at (47.9, 0.0) um, at the west end of the pin row
+where the frame input bus enters; none lay at the C macros' pins, which held
+the fullest bin of the released partition. Detailed routing cleared it. The routed netlist has 101,599 cells,
 13.9% of them SLVT (``scripts/vt_share.py``).
 
 CT1: top

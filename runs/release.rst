@@ -418,3 +418,46 @@ windows and cover 834 of the 2,444 together; D1 and D2, the same seed on the
 two revisions' tops, share 481 of their 489 windows. The stock markers (in
 rules that the kit's own cells break) are counted, not judged, as in every
 run. 1,610 of the top's windows have not been judged on any draw.
+
+Release 1.2
+===========
+
+Release 1.2 adds the compact derivative, placed and routed again at both
+levels at 833.3 ps on a partition of 28,926.7 um2 (``compact.rst``). It rests
+on one ``signoff run --release`` of each of its levels, RL7 and RL8, run by
+``make signoff`` alone in a fresh clone with an empty build folder. The base,
+1.2 GHz and grade layouts rebuilt bit for bit in that clone, so RL1 to RL6
+stand and were not repeated.
+
+Commands in order
+-----------------
+
+The ``record`` check of a release run compares its main figures with
+``runs/signoff.csv``, so a new revision's figures are recorded and committed
+before its release runs. For the derivative these were SCP1 (the
+partition's whole run) and STC0 (the top's figure checks and, on SCP1's
+report, its power and drop):
+
+.. code-block:: text
+
+   make compact
+   signoff run signoff/fec_partition.toml -D revision=compact -j 12 --record
+   signoff run signoff/karpathos_fec.toml -D revision=compact -j 8 --record \
+     --only design,bench,size,placement,routing,slack,sdc,constrained,exceptions,clocks,electrical,goals \
+     --out build/signoff/karpathos_fec-compact.STC0
+   signoff run signoff/karpathos_fec.toml -D revision=compact -j 4 --record --only power,ir \
+     --out build/signoff/karpathos_fec-compact.STC0b
+   git commit runs/signoff.csv
+
+Then, in a fresh clone of that commit with an empty build folder:
+
+.. code-block:: text
+
+   make -j4 signoff REVISIONS=compact SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12
+   make -j2 layout-hashes
+   make -j2 handoff
+
+``make signoff REVISIONS=compact`` synthesizes both levels, builds the
+derivative to GDS with its chain reports beside each layout, runs the
+partition's release run and then the top's, and the floorplan check and the
+own checks of the derivative after them. No step is run by hand.
