@@ -98,8 +98,12 @@ on the west, east and south edges.
      - 0 router violations
 
 Routing took 18.7 ps of the 42.6 ps left at global route, against 11.6 ps on
-the released top (T10); the worst ends are again the ``dec_out_ready`` paths
-into the collector. The routed top has 11,955 cells, 5.2% of them SLVT.
+the released top (T10). The worst ends are now the scan ports in the
+functional mode, which take half the period: partition P3's chain outputs to
+the top's ``scan_out`` pins (+23.9 ps for ``scan_out[7]``) and ``scan_in[2]``
+into the scan input of the core reset synchronizer (+29.5 ps). The shorter
+spine shortened the ``dec_out_ready`` paths that limit the released top. The
+routed top has 11,955 cells, 5.2% of them SLVT.
 
 Floorplan check
 ---------------

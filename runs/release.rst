@@ -461,3 +461,89 @@ Then, in a fresh clone of that commit with an empty build folder:
 derivative to GDS with its chain reports beside each layout, runs the
 partition's release run and then the top's, and the floorplan check and the
 own checks of the derivative after them. No step is run by hand.
+
+Clean build
+-----------
+
+A fresh clone of commit ``5b49ff6`` with an empty build folder ran the
+commands above from 00:26 UTC on 2026-12-23. The chain built the derivative
+and started RL7 about five minutes in; ``make -j2 layout-hashes`` then built
+the base, 1.2 GHz and grade revisions beside it and found all eight
+``final.def`` files bit for bit equal to ``runs/layouts.sha256`` (878 s),
+the derivative's two included (``e8162604fb172dd8`` partition,
+``984974009b5630ef`` top). ``make -j2 handoff`` built the four revisions'
+hand-off in 351 s, and every abstract, the derivative's against
+``doc/pins_*_compact.rst``, passed the pin table check.
+
+RL7: partition, compact derivative
+----------------------------------
+
+``signoff run signoff/fec_partition.toml -D revision=compact -j 12
+--release``, started by ``make signoff``, 81 minutes beside the other builds
+and a DRC draw of the top:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3198 s
+         note: the deck ran on 62 of the die's 308 windows; --seed draws others
+   PASS  ir           2 of 2 items passed, 4652 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS fec_partition-compact: 29 passed; not applicable: frozen, antenna,
+         rebuilt, levels, faults
+
+Every figure equals SCP1's: setup +39.2 ps at SS (func), hold +28.1 /
++19.7 / +12.9 ps at SS / TT / FF in both modes, static drop 1.093% (VDD)
+and 0.798% (VSS) against 1.1%, 107.5 mW, die area 28,926.7 um2 against the
+goal of 29,000 um2.
+
+RL8: top, compact derivative
+----------------------------
+
+``signoff run signoff/karpathos_fec.toml -D revision=compact -j 12
+--release`` on RL7, started by the same ``make signoff``, 57 minutes:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 973 s
+         note: each fec_partition counts with the 107.5 mW of its own run
+   PASS  ir           2 of 2 items passed, 1362 s
+   PASS  drc          3 of 3 items passed, 3327 s
+         note: the deck ran on 423 of the die's 2112 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS karpathos_fec-compact: 30 passed; not applicable: frozen, antenna,
+         rebuilt, faults
+
+With it the compact derivative is signed off at both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - RL7 partition
+     - RL8 top
+   * - setup WNS at SS, func / shift
+     - +39.2 / +4,712.9 ps
+     - +22.0 / +4,341.3 ps
+   * - hold at SS / FF, both modes
+     - +28.1 / +12.9 ps
+     - +41.0 / +14.4 ps
+   * - static drop, VDD / VSS (limit)
+     - 1.093% / 0.798% (1.1%)
+     - 1.442% / 1.061% (1.9%)
+   * - power on the workload
+     - 107.5 mW
+     - 647.0 mW
+   * - die area (goal)
+     - 28,926.7 um2 (29,000)
+     - 204,052.2 um2 (206,000)
+   * - coverage, mutants
+     - 99.66%, 98.73%; 30 of 30, 18 of 20
+     - 99.74%, 99.07%; 28 of 30, 18 of 20
+   * - DRC
+     - 0 judged markers, 62 of 308 windows
+     - 0 judged markers, 423 of 2,112 windows
+
+The top's worst setup path at SS runs from ``scan_in[2]`` into the scan
+input of the core reset synchronizer in the functional mode; hold is least
+on ``ring_in_data[5]`` into the ring hub at FF.
