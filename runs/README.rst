@@ -611,3 +611,63 @@ dash means the run did not reach or measure that figure.
      - -
      - -
      - ``own_checks.rst``
+   * - D3
+     - partition grade (GP1), ``--only drc --seed 2``
+     - DRC passes on 72 of 360 windows (21 shared with the default draw)
+     - -
+     - -
+     - -
+     - -
+     - 0 judged markers
+     - -
+     - ``release.rst``
+   * - D3d
+     - partition grade (GP1), ``--only drc``, sign-off's default draw again
+     - DRC passes on 72 of 360 windows
+     - -
+     - -
+     - -
+     - -
+     - 0 judged markers
+     - -
+     - ``release.rst``
+   * - D4
+     - compact partition (CP1), ``--only drc --seed 2``
+     - DRC passes on 62 of 308 windows (12 shared with RL7's)
+     - -
+     - -
+     - -
+     - -
+     - 0 judged markers
+     - -
+     - ``release.rst``
+   * - D5
+     - compact top (CT1), ``--only drc --seed 2``
+     - DRC passes on 423 of 2,112 windows (135 shared with RL8's)
+     - -
+     - -
+     - -
+     - -
+     - 0 judged markers
+     - -
+     - ``release.rst``
+   * - RL7
+     - compact partition, ``--release`` whole run by ``make signoff``, clean clone of ``5b49ff6``
+     - SIGNOFF PASS (29 checks), release bars
+     - +39.2
+     - 0
+     - +28.1 / +12.9, both modes
+     - -
+     - 0
+     - 16,183 (cells), 28,926.7 (die)
+     - ``release.rst``
+   * - RL8
+     - compact top, ``--release`` whole run on RL7, same chain
+     - SIGNOFF PASS (30 checks), release bars
+     - +22.0
+     - 0
+     - +41.0 / +14.4, both modes
+     - -
+     - 0
+     - 1,934 (cells), 204,052.2 (die)
+     - ``release.rst``

@@ -547,3 +547,82 @@ With it the compact derivative is signed off at both levels.
 The top's worst setup path at SS runs from ``scan_in[2]`` into the scan
 input of the core reset synchronizer in the functional mode; hold is least
 on ``ring_in_data[5]`` into the ring hub at FF.
+
+Own checks and floorplan check in the chain
+-------------------------------------------
+
+The same ``make signoff`` ran ``make compact-check-floorplan`` (every check
+passed at both levels on the placed and routed layouts: outline, 66.2%
+utilization, die areas, bus bits in index order, bands, macros, pins, layers
+and chains) and ``make own-checks REVISION=compact``, which passed: flat
+setup +21.7 ps at SS (func) with the top alone's port reference, hold
++27.5 / +13.2 ps at SS / FF; scan shift of every chain at both levels (the
+top's nine chains, 18,650 shift cycles at 10 ns, none failing); the
+four-state reset; SLVT 13.9% (14,173 of 101,599) and 5.2% (626 of 11,955);
+port registers within 6.2 ps of the mean arrival (window 41.7 ps). The whole
+chain ended with exit 0 after 2 h 23 min (8,562 s, 00:26 to 02:49 UTC).
+
+DRC draws of release 1.2
+------------------------
+
+Sign-off's DRC runs its deck on a draw of the die's windows: 62 of 308 on the
+compact partition, 72 of 360 on the released partitions and 423 of 2,112 on
+the compact top. Another draw, ``--seed 2``, was run on its own on the
+grade's partition (D3), the compact partition (D4) and the compact top (D5),
+each with its own ``--out``, at ``-j 4`` beside other runs. Since the
+grade partition's release folder is not kept, its default draw was run
+again on its own (D3d, ``--only drc`` without a seed, 48 minutes at ``-j 3``,
+also clean):
+
+.. code-block:: text
+
+   D3  signoff run signoff/fec_partition.toml -D revision=grade --only drc --seed 2 -j 4 \
+         --out build/signoff/fec_partition-grade.D3                          (25 min)
+       PASS  drc          3 of 3 items passed, 1504 s
+             note: the deck ran on 72 of the die's 360 windows; --seed draws others
+   D4  signoff run signoff/fec_partition.toml -D revision=compact --only drc --seed 2 -j 4 \
+         --out build/signoff/fec_partition-compact.D4                        (24 min)
+       PASS  drc          3 of 3 items passed, 1448 s
+             note: the deck ran on 62 of the die's 308 windows; --seed draws others
+   D5  signoff run signoff/karpathos_fec.toml -D revision=compact --only drc --seed 2 -j 4 \
+         --out build/signoff/karpathos_fec-compact.D5                        (137 min)
+       PASS  drc          3 of 3 items passed, 8241 s
+             note: the deck ran on 423 of the die's 2112 windows; --seed draws others
+             note: 291868 markers lie in 14 rules that stock blocks break too, and are not judged
+
+None found a judged marker.
+
+``scripts/drc_windows.py`` compared each second draw with the default draw of
+the same layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - windows
+     - default draw
+     - ``--seed 2``
+     - shared
+     - judged on either draw
+     - never judged
+   * - partition, grade
+     - 360
+     - 72 (D3d)
+     - 72 (D3)
+     - 21
+     - 123
+     - 237
+   * - partition, compact
+     - 308
+     - 62 (RL7)
+     - 62 (D4)
+     - 12
+     - 112
+     - 196
+   * - top, compact
+     - 2,112
+     - 423 (RL8)
+     - 423 (D5)
+     - 135
+     - 711
+     - 1,401
