@@ -626,3 +626,13 @@ the same layout:
      - 135
      - 711
      - 1,401
+
+CI
+--
+
+A fresh clone of ``bad424b``, run by ``.ci/run`` with an empty home folder
+from 02:53 UTC, beside no other run: 29 of 29 steps passed in 1,699 s, among
+them the derivative's two levels through detailed routing (263 s and
+112 s), its early sign-off runs (534 s and 125 s), the equivalence of its
+routed netlists (39 s and 8 s), its floorplan check and that check's test,
+and ``make layout-hashes`` over all eight layouts (238 s).
