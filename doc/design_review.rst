@@ -327,9 +327,9 @@ Floorplan review of the compact derivative
 
 The derivative's floorplan plan (``doc/floorplan.rst``, Compact derivative) was
 read against the specification and the block requirements before the build,
-by a reviewer who had only those three documents and the kit's files. Nine
-findings came of it; the plan was changed for K2, K5 and K9 before the first
-run.
+in a review pass that had only those three documents and the kit's files.
+Nine findings came of it; the plan was changed for K2, K5 and K9 before the
+first run.
 
 .. list-table::
    :header-rows: 1
