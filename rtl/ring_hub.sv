@@ -38,7 +38,7 @@ module ring_hub (
 
   // INTAKE
   logic packet_open;                  // header taken, data beat awaited
-  logic outstanding;                  // request taken, response not yet sent
+  logic outstanding;                  // request taken, response's data word not yet on ring_out
   logic accept;
   logic overrun;
   logic header_beat;
@@ -46,6 +46,7 @@ module ring_hub (
   logic in_local;
   logic request_local;
   logic response_sent;
+  logic response_shown;
   logic [15:0] request_header;
   logic [15:0] request_data;
   logic [2:0] hop;
@@ -57,6 +58,18 @@ module ring_hub (
   assign in_local = (in_data[12:11] == 2'b11);
   assign request_local = (request_header[12:11] == 2'b11);
 
+  // A packet is outstanding until its response's data word is on ring_out. The intake judges each
+  // beat a cycle after ring_in showed it, so the window closes one cycle after the edge that loads
+  // the data word: a beat that came with the response's header is dropped and counted, one that
+  // comes with its data word starts the next packet.
+  always_ff @(posedge clk_ring) begin
+    if (!rst_ring_n) begin
+      response_shown <= 1'b0;
+    end else begin
+      response_shown <= response_sent;
+    end
+  end
+
   always_ff @(posedge clk_ring) begin
     if (!rst_ring_n) begin
       packet_open <= 1'b0;
@@ -66,7 +79,7 @@ module ring_hub (
     end else if (data_beat) begin
       packet_open <= 1'b0;
       outstanding <= 1'b1;
-    end else if (response_sent) begin
+    end else if (response_shown) begin
       outstanding <= 1'b0;
     end
   end

@@ -587,6 +587,124 @@ module ring_tb;
     end
   endtask
 
+  // EXTRA BEAT WHILE A RESPONSE LEAVES
+  // One request, then one extra beat on ring_in, after a ring reset that clears RING_OVERRUNS.
+  // mode > 0: the extra beat is sampled mode edges after the request's last beat, if that edge comes
+  //           before the one at which ring_out shows the response's header (placed is 0 otherwise);
+  // mode 0:   it is sampled at the edge at which ring_out shows the response's header;
+  // mode -1:  it is sampled at the edge at which ring_out shows the response's data word.
+  // Up to the header's edge the extra beat is dropped and counted; with the data word it starts the
+  // next packet. Each case ends with a read of RING_OVERRUNS and of P0 ALPHA[1].
+  localparam logic [15:0] EXTRA_BEAT = 16'h4001;      // header of a write request to P0 ALPHA[1]
+  localparam logic [15:0] EXTRA_DATA = 16'h0002;      // its data word, when it starts a packet
+  int extra_dropped = 0;
+  int extra_taken = 0;
+
+  task automatic extra_beat_access(input logic [15:0] header, input logic [15:0] data,
+                                   input int mode, output bit placed);
+    int node;
+    bit write;
+    bit response_type;
+    logic [9:0] address;
+    int last_edge;
+    int extra_edge;
+    int k;
+    bit header_next;
+    bit data_next;
+    bit status;
+    bit answered;
+    logic [15:0] value;
+    logic [15:0] expected;
+
+    ring_reset_cycles(3);
+    idle_ring(2);
+    if (out_beats.size() != 0) begin
+      fail($sformatf("%0d stray beats on ring_out before an extra-beat case", out_beats.size()));
+    end
+    flush_beats();
+    node = int'(header[12:10]);
+    write = header[14];
+    response_type = header[15];
+    address = header[9:0];
+    if (response_type && node < HUB) begin
+      expected = data;                                 // comes back unchanged, no access made
+    end else if (write) begin
+      expected = data;
+    end else begin
+      expected = expected_value(node, address);
+    end
+
+    send_beat(header, last_edge);
+    send_beat(data, last_edge);
+    placed = 1'b0;
+    k = 1;
+    // Each pass stands just after edge last_edge + k - 1: ring_out holds what the next edge shows.
+    while (out_beats.size() < 2) begin
+      header_next = (ring_out_valid === 1'b1) && (out_beats.size() == 0);
+      data_next = (out_beats.size() == 1);
+      if ((mode > 0 && k == mode && !header_next) || (mode == 0 && header_next) ||
+          (mode < 0 && data_next)) begin
+        send_beat(EXTRA_BEAT, extra_edge);
+        placed = 1'b1;
+        break;
+      end
+      if (mode > 0 && (k >= mode || header_next)) begin
+        break;
+      end
+      ring_edge();
+      k++;
+    end
+
+    collect_response(node, write, address, data, last_edge, status, value, answered);
+    if (answered && (status || value != expected)) begin
+      fail($sformatf("request 0x%04h 0x%04h with an extra beat (mode %0d): status %0d value 0x%04h, expected 0x%04h",
+                     header, data, mode, status, value, expected));
+    end
+    if (answered && write && !response_type) begin
+      model_write(node, address, data);
+    end
+    if (placed && mode < 0) begin
+      // The extra beat is the next packet's header.
+      send_beat(EXTRA_DATA, last_edge);
+      collect_response(0, 1'b1, 10'h001, EXTRA_DATA, last_edge, status, value, answered);
+      if (answered && status) begin
+        fail("write started by a beat with a response's data word answered with status 1");
+      end
+      model_write(0, 10'h001, EXTRA_DATA);
+      extra_taken++;
+    end else if (placed) begin
+      overruns_model = overruns_model + 16'd1;
+      extra_dropped++;
+    end
+    check_read(HUB, 10'h004);
+    check_read(0, 10'h001);
+  endtask
+
+  // Every cycle from the request's last beat through the response's data word, for one request.
+  task automatic extra_beat_sweep(input logic [15:0] header, input logic [15:0] data);
+    bit placed;
+    int cycles_before;
+
+    cycles_before = 0;
+    for (int n = 1; n <= LATENCY_LIMIT + 2; n++) begin
+      extra_beat_access(header, data, n, placed);
+      if (!placed) begin
+        break;
+      end
+      cycles_before++;
+    end
+    extra_beat_access(header, data, 0, placed);
+    if (!placed) begin
+      fail($sformatf("no extra beat placed with the header of the response to 0x%04h", header));
+    end
+    extra_beat_access(header, data, -1, placed);
+    if (!placed) begin
+      fail($sformatf("no extra beat placed with the data word of the response to 0x%04h", header));
+    end
+    $display("extra beats around the response to 0x%04h 0x%04h: %0d cycles before its header, its header, its data word",
+             header, data, cycles_before);
+  endtask
+
   // STIMULUS
   bit status;
   bit answered;
@@ -634,6 +752,23 @@ module ring_tb;
     check_read(5, 10'h020);
     check_ports();
     $display("reset values checked after %0d accesses", accesses);
+
+    // EXTRA BEAT FROM THE REQUEST'S LAST BEAT THROUGH THE RESPONSE'S DATA WORD
+    // Hub registers in the ring and core domains, read and written; partition registers read and
+    // written; response-type packets sent round the ring and to the hub.
+    extra_beat_sweep(16'h1800, 16'h0000);              // hub ID
+    extra_beat_sweep(16'h1801, 16'h0000);              // hub FRAMES_IN
+    extra_beat_sweep(16'h5802, 16'h1234);              // write to hub FRAMES_OUT
+    extra_beat_sweep(16'h0C02, 16'h0000);              // P3 ALPHA[2]
+    extra_beat_sweep(16'h4409, 16'h0005);              // write to P1 BETA[1]
+    extra_beat_sweep(16'h9412, 16'h5A5A);              // response type to P5, read
+    extra_beat_sweep(16'hD000, 16'h0003);              // response type to P0, write
+    extra_beat_sweep(16'h9800, 16'h0000);              // response type to the hub, as a read of ID
+    extra_beat_sweep(16'hD802, 16'h0042);              // response type to the hub, as a write
+    check_all_registers();
+    check_ports();
+    $display("extra beats checked, %0d dropped, %0d taken as the next header, %0d accesses",
+             extra_dropped, extra_taken, accesses);
 
     // WEIGHTS
     for (int p = 0; p < NODES; p++) begin
