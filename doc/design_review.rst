@@ -209,13 +209,13 @@ part in it and took only the requirements and the plan. It found five cases.
      - partition unit bench throughput case (``CORES = 2``)
    * - C2
      - The reset pipeline is six registers deep, so the ports go on
-       transferring for five cycles after a reset port falls, against a
-       table that said no transfer is taken while reset is asserted; a
-       pulse shorter than a clock period may be missed.
+       transferring through edge n + 5 when a reset port is first sampled
+       low at edge n, against a table that said no transfer is taken while
+       reset is asserted; a pulse shorter than a clock period may be missed.
      - medium
-     - The interface now states the entry into reset at the sixth edge, that
-       transfers in between belong to the dropped traffic, and a minimum
-       reset pulse of three cycles.
+     - The interface states the entry into reset at edge n + 6, that
+       transfers at edges n to n + 5 belong to the dropped traffic, and a
+       minimum reset pulse of three cycles.
      - bench runs ``resets`` and ``first_cycle``
    * - C3
      - A write made by the core side just before a core reset could be made

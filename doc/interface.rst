@@ -158,7 +158,9 @@ exactly 256 tiles:
    * - 256th beat of a frame
      - closes the frame
    * - beat without ``llr_in_sof`` while no frame is open
-     - taken and dropped; one framing error for each run of such beats
+     - taken and dropped; one framing error for each run of such beats.
+       Idle cycles do not end a run. Only a frame that opens, or a core
+       reset, ends it.
    * - beat with ``llr_in_sof`` while a frame is open (early start)
      - the open frame is completed with zero tiles, during which
        ``llr_in_ready`` is 0, and counted as one framing error; the beat then
@@ -181,10 +183,12 @@ Register ring
 The ring carries 16-bit beats on ``clk_ring``. A packet is two beats, a
 header and a data word, each offered for one cycle with ``ring_in_valid``
 high; beats need not be consecutive. Every request returns one response
-packet on ``ring_out``. Only one packet may be outstanding: the user sends the
-next packet only after the response to the last one has left ``ring_out``, or
-after a ring reset. Beats that arrive while a packet is outstanding are
-dropped and counted in ``RING_OVERRUNS``.
+packet on ``ring_out``, and only one packet may be outstanding. A packet is
+outstanding until the cycle in which its response's data word is on
+``ring_out``, and a beat in that cycle starts the next packet. Beats that
+arrive while a packet is outstanding, one in the cycle of the response's
+header included, are dropped and counted in ``RING_OVERRUNS``. A ring reset
+ends the outstanding packet.
 
 .. list-table::
    :header-rows: 1
@@ -197,8 +201,9 @@ dropped and counted in ``RING_OVERRUNS``.
      - 0 read request, 1 write request, 2 read response, 3 write response
    * - 13
      - status
-     - in a response: 1 if the register's clock domain was in reset and the
-       access was not made
+     - in a response, 1 if the register's clock domain was in reset (see
+       Core-domain registers and resets). The status bit of a request is
+       ignored.
    * - 12:10
      - node
      - 0 to 5 partition P0 to P5, 6 and 7 the hub
@@ -219,24 +224,34 @@ request's node and address. A write to a read-only or unused address is
 ignored, and a read of an unused address returns 0, both with status 0.
 
 The time from the last beat of a request to the first beat of its response is
-not fixed; it is at most 64 ``clk_ring`` cycles. A packet of a response type
-sent to node 0 to 5 comes back unchanged, with no access made.
+not fixed; it is at most 64 ``clk_ring`` cycles.
+
+A packet of a response type sent to node 0 to 5 comes back unchanged, beat by
+beat as it passes the ring, with no access made. A packet of a response type
+sent to the hub is answered as a request, one of type 2 as a read request and
+one of type 3 as a write request.
 
 Core-domain registers and resets
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Weights and counters live in the ``clk_core`` domain. While that domain is in
 reset, a request to one of them is answered by the ring logic with status 1:
-a write is dropped and a read returns 0. This also holds for a request that
-was in progress when the core reset started. After its reset the core side
-takes no request until it has seen the request low, so a write made just
-before the reset is not made again after it; the register then holds its
-reset value and the response has status 1. After a core reset the first access is made normally once
-the core side has left reset; for up to three ``clk_ring`` cycles after the
-core reset ends, an access may still be answered with status 1. Requests to
-unused addresses are answered by the ring logic itself with status 0, also
-during a core reset, while a write to a read-only core-domain register during
-a core reset is answered with status 1.
+a write is dropped and a read returns 0. With a core period longer than half
+the ring period, an access that meets the end of a core reset may be made
+although it is answered with status 1.
+
+The status 1 answer also holds for a request that was in progress when the
+core reset started. After its reset the core side takes no request until it
+has seen the request low, so a write made just before the reset is not made
+again after it. The register then holds its reset value and the response has
+status 1.
+
+After a core reset the first access is made normally once the core side has
+left reset. For up to three ``clk_ring`` cycles after the core reset ends, an
+access may still be answered with status 1. Requests to unused addresses are
+answered by the ring logic itself with status 0, also during a core reset,
+while a write to a read-only core-domain register during a core reset is
+answered with status 1.
 
 Partition registers (node 0 to 5)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -279,7 +294,8 @@ Partition registers (node 0 to 5)
      - RO
      - 5:0
      - 0
-     - two bits a slot: 0 free, 1 receive, 2 decode, 3 drain
+     - two bits a slot: 0 free, 1 receive (until the frame starts decoding),
+       2 decode, 3 drain
 
 Unnamed bits read 0. A weight write applies to every frame opened after its
 response has left ``ring_out``. A frame opened before that may decode with
@@ -297,44 +313,50 @@ Hub registers (node 6 or 7)
    * - address
      - name
      - access
+     - bits
      - domain
      - description
    * - 0x000
      - ``ID``
      - RO
+     - 15:0
      - ``clk_ring``
      - 0x4B46
    * - 0x001
      - ``FRAMES_IN``
      - RO
+     - 15:0
      - ``clk_core``
      - frames opened by the distributor, wraps
    * - 0x002
      - ``FRAMES_OUT``
      - RO
+     - 15:0
      - ``clk_core``
      - frames whose last beat left ``dec_out``, wraps
    * - 0x003
      - ``FRAMING_ERRORS``
      - RO
+     - 15:0
      - ``clk_core``
      - framing errors, wraps
    * - 0x004
      - ``RING_OVERRUNS``
      - RO
+     - 15:0
      - ``clk_ring``
-     - beats dropped at ``ring_in`` while a packet was outstanding
+     - beats dropped at ``ring_in`` while a packet was outstanding, wraps
 
 Resets
 ------
 
 Both resets are asynchronous at the ports and are synchronized inside, and
-each must be held low for at least three cycles of its domain's clock. Every
-flop of a domain enters reset at the sixth rising edge of the domain's clock
-at which the synchronizer's first stage holds 0, and leaves it at the sixth
-edge at which that stage holds 1. Transfers in the five cycles between the
-assertion of a reset port and the entry into reset still take place and
-belong to the traffic that the reset drops.
+each must be held low for at least three cycles of its domain's clock. A
+port first sampled low at rising edge n of that clock holds every flop of its
+domain in reset from edge n + 6, and a port first sampled high at edge n lets
+them take transfers from edge n + 6, the release. Transfers at edges n to
+n + 5 after a port is first sampled low still take place and belong to the
+traffic that the reset drops.
 
 .. list-table::
    :header-rows: 1
@@ -353,9 +375,9 @@ belong to the traffic that the reset drops.
      - ``ring_in_*`` ignored, ``ring_out_valid`` 0
 
 No port takes a transfer while the logic behind it is in reset. After a core
-reset ``llr_in_ready`` rises within 8 cycles of the reset release above, and a
-beat offered in the first cycle that it is high is taken. After a ring reset
-the first packet is taken from the first cycle after the release.
+reset ``llr_in_ready`` rises within 8 cycles of the release, and a beat
+offered in the first cycle that it is high is taken. After a ring reset a
+beat sampled at the release edge or later is taken.
 
 Where requests meet
 -------------------
@@ -366,16 +388,20 @@ Where requests meet
    * - case
      - outcome
    * - ring access during a core reset, or while it is held
-     - answered with status 1, write dropped, read 0
+     - answered with status 1, write dropped, read 0 (at the end of the
+       reset, see Core-domain registers and resets)
    * - weight write while frames decode
      - applies to frames that start later
    * - counter read while it counts
-     - order free: the value before or after the event
+     - order free: the value before or after the event. A partition counts a
+       frame in ``FRAMES_IN`` at its 256th beat, and ``FRAMING_ERRORS``
+       counts an early start when its padding ends.
    * - early start-of-frame
      - see the framing table
    * - ``dec_out_ready`` low
      - output stalls, then input stops; nothing is lost or reordered
    * - ``llr_in_valid`` gaps
      - a frame may arrive with gaps; it is decoded the same
-   * - a second ring packet before the response
-     - its beats are dropped and counted in ``RING_OVERRUNS``
+   * - a ring beat while a packet is outstanding
+     - dropped and counted in ``RING_OVERRUNS`` (the end of the window is
+       given under Register ring)

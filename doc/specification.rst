@@ -441,13 +441,17 @@ The two clocks are asynchronous. The modes are ``func`` and ``shift``; in
 ``shift`` ``scan_en`` is 1, both clocks run at 100 MHz and the resets are held
 inactive.
 
-The ring protocol holds at any ratio of the two clocks, because each ring
-node reaches its core-domain registers through a four-phase handshake. The
-core clock may also run slower than its functional period, as far as the
-response limit of 64 ``clk_ring`` cycles in ``interface.rst`` allows. An
-access to a core-domain register spends about 30 ring cycles on the ring and
-about three core cycles in the handshake, so the limit holds up to a core
-period of about 222 ns, eleven ring periods.
+Each ring node reaches its core-domain registers through a four-phase
+handshake, so the ring protocol holds at any ratio of the two clocks, apart
+from an access that meets the end of a core reset while the core clock is
+slow (``interface.rst``, Core-domain registers and resets). The core clock may
+also run slower than its functional period, as far as the response limit of
+64 ``clk_ring`` cycles in ``interface.rst`` allows. An access to a core-domain
+register spends about 30 ring cycles on the ring and about three core cycles
+in the handshake, so the limit holds up to a core period of about 222 ns,
+eleven ring periods. For the first access to a node after a ring reset that
+cut an access there, it holds only up to a core period of about 140 ns,
+because that access first waits for the cut handshake to return to zero.
 
 When the core clock is slow, a request can reach a node while the handshake of
 the previous access there is still returning to zero. The ring side of
@@ -464,9 +468,9 @@ Every flop has a synchronous reset or none, because no ASAP7 scan flop has an
 asynchronous one. Each raw reset passes a three-stage synchronizer at the
 top, then a pipeline register per partition column and a register on each
 side of the partition boundary. The top's own logic takes its reset through a
-pipeline of the same depth, so every flop of a domain leaves reset in the
-same cycle: six ``clk_core`` (or ``clk_ring``) cycles after the raw reset is
-sampled high.
+pipeline of the same depth, so every flop of a domain enters and leaves reset
+at the same edge. For a raw reset first sampled low or high at rising edge n
+of its clock, that is edge n + 6 (``interface.rst``, Resets).
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the wrapper
 ``clock_gate``, with the test enable tied to ``scan_en``. The wrapper holds

@@ -86,11 +86,9 @@ reset has been low for eight cycles of its clock.
    * - watchdog
      - every run has a limit in core cycles, and a run that reaches it fails
 
-The framing reference follows the table in ``interface.rst``: a run of beats
-without a frame open counts one framing error, an early start-of-frame closes
-the open frame with zero tiles and counts one, and the 256th beat closes a
-frame. The payload of a frame closed early is not known to the model, so its
-57 beats are checked for framing only.
+The framing reference follows the framing table in ``interface.rst``. The
+payload of a frame closed early is not known to the model, so its 57 beats
+are checked for framing only.
 
 Clocks and resets
 ^^^^^^^^^^^^^^^^^
@@ -101,8 +99,11 @@ Clocks and resets
 Three runs that are mostly ring accesses slow the core clock (``ring_regs``
 to a 16th, ``overrun`` to an 8th, ``ring_core_reset`` to a quarter of the
 rate), so that an access takes fewer core cycles. The two clocks are
-asynchronous, so the ring protocol is the same at any ratio. The decoding
-runs, the workload among them, use the given period.
+asynchronous, so the ring protocol is the same at any ratio, apart from the
+slow-core limits in the specification (Clocks, resets and scan).
+``ring_core_reset``, the slowed run that resets the core during accesses,
+keeps the core period below half the ring period. The decoding runs, the
+workload among them, use the given period.
 
 ``slow_core`` slows the core for another reason. At 252 times the given
 period (219.2 ns) a request can reach a partition node while the handshake of
@@ -187,10 +188,10 @@ checks get slow.
      - ``llr_in_valid`` held high with a start-of-frame from before each
        core release, so the first beat offered when ``llr_in_ready`` rises is
        taken. A ring packet is driven from the seventh ``clk_ring`` edge after
-       each ring release, so that it is sampled in the first cycle after the
-       release. Power-on release (ring first, with a read of a core register
-       while the core is still in reset), a ring reset alone, a core reset
-       alone. The frame taken after the lone core reset is decoded alone and
+       each rise of ``rst_ring_n``, so that it is sampled in the first cycle
+       after the release. Power-on release (ring first, with a read of a core
+       register while the core is still in reset), a ring reset alone, a core
+       reset alone. The frame taken after the lone core reset is decoded alone and
        checked, which gives ``FIGURE frame_latency_cycles`` (input
        start-of-frame to output start-of-frame), and the block must then stay
        idle for 1,000 cycles.
@@ -394,17 +395,16 @@ Reading of the interface
 
 Where the documents leave a choice, the bench takes the following one.
 
-- The release of a domain is taken as the seventh rising edge after the
-  reset rises, the sixth at which the first synchronizer stage holds 1. The
-  first ring packet after a release is sampled at the eighth. The ports are
-  checked idle only through the fifth edge, to allow one edge either way.
+- The bench changes a reset a quarter period after a rising edge, so the
+  next edge is edge n of the rule in ``interface.rst`` (Resets) and the
+  release is the seventh rising edge after the change. The first ring packet after a
+  release is sampled at the eighth. The ports are checked idle only through
+  the fifth edge, to allow one edge either way.
 - ``RING_OVERRUNS`` counts beats, two for a whole packet.
-- An overrun beat is only sent before any beat of the response, because a
-  beat in the same cycle as the last response beat may fall either side.
+- An overrun beat is only sent before any beat of the response, clear of the
+  end of the outstanding window (``interface.rst``, Register ring).
 - After a core reset the distributor starts again at P0, so frame ``k``
   after the reset goes to partition ``k mod 6``.
-- The first access after a core release may still be answered with status 1.
-  One sent four ring cycles later must be made.
 - A write in flight at a core reset may be made after the reset when the
   request reached the core side late, so its final value is checked only as
   described for ``ring_core_reset``.
