@@ -66,64 +66,64 @@ fec_partition-grade,wire_length_um,546960
 karpathos_fec,bench_frame_interval_cycles,2731
 karpathos_fec,bench_frame_latency_cycles,18715
 karpathos_fec,bench_ring_latency_max_cycles,7
-karpathos_fec,cell_area_um2,2039.48
+karpathos_fec,cell_area_um2,1968.23
 karpathos_fec,core_area_um2,236226
 karpathos_fec,die_area_um2,236296
-karpathos_fec,excepted_endpoints,6538
+karpathos_fec,excepted_endpoints,6540
 karpathos_fec,exceptions,11
-karpathos_fec,hold_slack_ns,0.016855
+karpathos_fec,hold_slack_ns,0.015385
 karpathos_fec,max_delays_ns,10.8696
 karpathos_fec,period_ns,0.8696
 karpathos_fec,power_mw,625.415
-karpathos_fec,setup_slack_ns,0.045339
-karpathos_fec,synth_cells,6356
-karpathos_fec,timed_endpoints,17171
-karpathos_fec,wire_length_um,153113
+karpathos_fec,setup_slack_ns,0.0435
+karpathos_fec,synth_cells,6333
+karpathos_fec,timed_endpoints,17176
+karpathos_fec,wire_length_um,150343
 karpathos_fec-compact,bench_frame_interval_cycles,2731
 karpathos_fec-compact,bench_frame_latency_cycles,18715
 karpathos_fec-compact,bench_ring_latency_max_cycles,7
-karpathos_fec-compact,cell_area_um2,1934.36
+karpathos_fec-compact,cell_area_um2,1971.19
 karpathos_fec-compact,core_area_um2,204001
 karpathos_fec-compact,die_area_um2,204052
-karpathos_fec-compact,excepted_endpoints,6538
+karpathos_fec-compact,excepted_endpoints,6540
 karpathos_fec-compact,exceptions,11
-karpathos_fec-compact,hold_slack_ns,0.014383
+karpathos_fec-compact,hold_slack_ns,0.01214
 karpathos_fec-compact,max_delays_ns,10.8333
 karpathos_fec-compact,period_ns,0.8333
 karpathos_fec-compact,power_mw,646.977
-karpathos_fec-compact,setup_slack_ns,0.021951
-karpathos_fec-compact,synth_cells,6356
-karpathos_fec-compact,timed_endpoints,17171
-karpathos_fec-compact,wire_length_um,142355
+karpathos_fec-compact,setup_slack_ns,0.059585
+karpathos_fec-compact,synth_cells,6333
+karpathos_fec-compact,timed_endpoints,17176
+karpathos_fec-compact,wire_length_um,144949
 karpathos_fec-eco,bench_frame_interval_cycles,2731
 karpathos_fec-eco,bench_frame_latency_cycles,18715
 karpathos_fec-eco,bench_ring_latency_max_cycles,7
-karpathos_fec-eco,cell_area_um2,2042.75
+karpathos_fec-eco,cell_area_um2,1968.37
 karpathos_fec-eco,core_area_um2,236226
 karpathos_fec-eco,die_area_um2,236296
-karpathos_fec-eco,excepted_endpoints,6538
+karpathos_fec-eco,excepted_endpoints,6540
 karpathos_fec-eco,exceptions,11
-karpathos_fec-eco,hold_slack_ns,0.016856
+karpathos_fec-eco,hold_slack_ns,0.015352
 karpathos_fec-eco,max_delays_ns,10.8333
 karpathos_fec-eco,period_ns,0.8333
 karpathos_fec-eco,power_mw,647.471
-karpathos_fec-eco,setup_slack_ns,0.03775
-karpathos_fec-eco,synth_cells,6356
-karpathos_fec-eco,timed_endpoints,17171
-karpathos_fec-eco,wire_length_um,153226
+karpathos_fec-eco,setup_slack_ns,0.025354
+karpathos_fec-eco,synth_cells,6333
+karpathos_fec-eco,timed_endpoints,17176
+karpathos_fec-eco,wire_length_um,150352
 karpathos_fec-grade,bench_frame_interval_cycles,2731
 karpathos_fec-grade,bench_frame_latency_cycles,18715
 karpathos_fec-grade,bench_ring_latency_max_cycles,7
-karpathos_fec-grade,cell_area_um2,2044.51
+karpathos_fec-grade,cell_area_um2,1968.37
 karpathos_fec-grade,core_area_um2,236226
 karpathos_fec-grade,die_area_um2,236296
-karpathos_fec-grade,excepted_endpoints,6538
+karpathos_fec-grade,excepted_endpoints,6540
 karpathos_fec-grade,exceptions,11
-karpathos_fec-grade,hold_slack_ns,0.013091
+karpathos_fec-grade,hold_slack_ns,0.015352
 karpathos_fec-grade,max_delays_ns,10.8
 karpathos_fec-grade,period_ns,0.8
 karpathos_fec-grade,power_mw,670.219
-karpathos_fec-grade,setup_slack_ns,0.023023
-karpathos_fec-grade,synth_cells,6356
-karpathos_fec-grade,timed_endpoints,17171
-karpathos_fec-grade,wire_length_um,153266
+karpathos_fec-grade,setup_slack_ns,0.008704
+karpathos_fec-grade,synth_cells,6333
+karpathos_fec-grade,timed_endpoints,17176
+karpathos_fec-grade,wire_length_um,150351
