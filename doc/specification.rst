@@ -487,12 +487,16 @@ boundary; ``scan_en`` is a buffered tree.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``6f01e3a``. The freeze follows the routed
-timing and congestion reports of both levels (``runs/routing.rst``), the
-partition's whole sign-off runs SP1 and SP2 and the top's sign-off runs ST1
-and ST2, which left out DRC (``runs/signoff_partition.rst``,
-``runs/signoff_top.rst``): none of them calls for a change to the RTL. The
-last change before the freeze touched the top's assertions alone; no
-register or gate changed since ``e9acc78``. From the freeze on, a change
+The RTL is frozen at commit ``2b0d8b2``. The first freeze, at ``6f01e3a``,
+followed the routed timing and congestion reports of both levels
+(``runs/routing.rst``), the partition's whole sign-off runs SP1 and SP2 and
+the top's sign-off runs ST1 and ST2, which left out DRC
+(``runs/signoff_partition.rst``, ``runs/signoff_top.rst``). Since then one
+module has changed: ``ring_hub`` closes its outstanding window one
+``clk_ring`` cycle later, after a failing case of the ring bench
+(``runs/release.rst``, Release 1.3). The change lies in the top alone, so the
+partition's RTL, netlist and layouts are those of ``6f01e3a``. The base and
+compact tops were placed and routed again, and the rounds of the ECO
+revision and the grade were run again on the new base top. From the freeze on, a change
 under ``rtl/`` needs a reason from a report, a review finding or a failing
 test, named in its commit message.
