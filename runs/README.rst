@@ -671,3 +671,83 @@ dash means the run did not reach or measure that figure.
      - 0
      - 1,934 (cells), 204,052.2 (die)
      - ``release.rst``
+   * - T12
+     - top, the T11 flow on the RTL of ``2b0d8b2`` (ring hub mended)
+     - routed, overflow 0
+     - +47.8
+     - 0
+     - +43.0 / +16.5
+     - 0
+     - 0
+     - 1,968 (cells)
+     - ``release.rst``
+   * - ET2
+     - top, ECO round 1 again on T12 at 833.3 ps
+     - routed
+     - +29.6
+     - 0
+     - +43.0 / +16.5
+     - -
+     - 0
+     - 1,968 (cells)
+     - ``release.rst``
+   * - GT2
+     - top, grade round 1 again on ET2 at 800.0 ps; no edit found
+     - routed
+     - +11.7
+     - 0
+     - +42.9 / +16.5
+     - -
+     - 0
+     - 1,968 (cells)
+     - ``release.rst``
+   * - CT2
+     - compact top, the CT1 flow on the RTL of ``2b0d8b2``
+     - routed, overflow 0
+     - +37.0
+     - 0
+     - +34.6 / +15.2
+     - 0
+     - 0
+     - 1,971 (cells)
+     - ``release.rst``
+   * - RL9
+     - partition ECO (EP1), ``--release`` whole run on the RTL of ``2b0d8b2``
+     - SIGNOFF PASS (30 checks), release bars
+     - +36.7
+     - 0
+     - +28.9 / +11.3, both modes
+     - -
+     - 0
+     - 16,196 (cells), 33,760.3 (die)
+     - ``release.rst``
+   * - RL10
+     - top ECO (ET2), ``--release`` whole run on RL9
+     - SIGNOFF FAIL: record (cell area, excepted endpoints); 30 checks passed
+     - +25.4
+     - 0
+     - +42.5 / +15.4, both modes
+     - -
+     - 0
+     - 1,968 (cells), 236,295.8 (die)
+     - ``release.rst``
+   * - REC1 to REC4
+     - tops ECO (ET2), base (T12), grade (GT2), compact (CT2), ``--record --only`` size, placement, routing, slack, constrained, exceptions
+     - SIGNOFF PARTIAL, 6 checks passed each; figures recorded
+     - +25.4, +43.5, +8.7, +59.6
+     - 0
+     - least +15.4, +15.4, +15.4, +12.1
+     - -
+     - -
+     - 1,968, 1,968, 1,968, 1,971 (cells)
+     - ``release.rst``
+   * - RL11
+     - top ECO (ET2), ``--release`` whole run on RL9 after the records
+     - SIGNOFF PASS (31 checks), release bars
+     - +25.4
+     - 0
+     - +42.5 / +15.4, both modes
+     - -
+     - 0
+     - 1,968 (cells), 236,295.8 (die)
+     - ``release.rst``

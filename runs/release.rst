@@ -636,3 +636,291 @@ them the derivative's two levels through detailed routing (263 s and
 112 s), its early sign-off runs (534 s and 125 s), the equivalence of its
 routed netlists (39 s and 8 s), its floorplan check and that check's test,
 and ``make layout-hashes`` over all eight layouts (238 s).
+
+Release 1.3
+-----------
+
+Release 1.3 carries one RTL change. The ring hub closed its outstanding
+window at the edge that loads a response's data word into ``ring_out``, but
+the intake judges each beat a cycle after the port register took it, so a
+beat that arrived with the response's header was taken as a new packet and
+the ring stayed misframed until a ring reset. ``rtl/ring_hub.sv`` now clears
+the window from a register on ``response_sent`` (commit ``2b0d8b2``). The
+ring unit bench gained a sweep that puts one extra beat at every ring edge
+from the request's last beat through the response's data word, for nine
+kinds of request, each followed by reads of ``RING_OVERRUNS`` and of P0
+``ALPHA[1]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ring bench, Verilator
+     - ring bench, four states
+   * - before (``ring_hub.sv`` of ``085f600``)
+     - FAIL, 27 errors, three for each kind, all at the header's edge
+       (``RING_OVERRUNS`` read answered 0xC001 0x1804, ``ALPHA[1]`` read 4
+       for 2)
+     - not run
+   * - after (``2b0d8b2``)
+     - PASS, 127 extra beats dropped, 9 taken as the next header, 3,190
+       accesses
+     - PASS
+
+The hub lies in the top alone. Synthesis gives the partition the same
+netlist, so the four partitions' ``final.def`` keep their sums, while the
+top has 6,333 cells for 6,356. The base and compact tops were placed and
+routed again by the flow as committed, and the rounds of the 1.2 GHz
+revision and the grade ran again on the new base top (``eco/``, unchanged).
+Every round script of the earlier releases is still used.
+
+Layouts and proofs
+^^^^^^^^^^^^^^^^^^
+
+``make -j2 layout-hashes-list`` in a fresh clone of ``852c143`` with an empty
+build folder built all eight layouts, and the working copy's build of the
+same commit gave the same eight sums (``runs/layouts.sha256``). ``make
+handoff`` in that clone built the four revisions' views in about two minutes,
+and every abstract passed the pin table check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - sha256 of ``final.def`` (first 16 digits)
+     - top routed, flow at SS (ps)
+   * - partitions, all four revisions
+     - unchanged (``b8ad0571``, ``545576a4``, ``1ec9407d``, ``e8162604``)
+     - -
+   * - top, base
+     - ``fd980b0921457f9f``
+     - +47.8, hold +16.5 at FF
+   * - top, 1.2 GHz
+     - ``3375fe8d37885955``
+     - +29.6, hold +16.5 at FF
+   * - top, grade
+     - ``c7665bed854d02e2``
+     - +11.7, hold +16.5 at FF
+   * - top, compact
+     - ``f9cba74f8c7c9a72``
+     - +37.0, hold +15.2 at FF
+
+Every routed netlist and every round's netlist of both levels and four
+revisions was proved equal to the RTL of ``2b0d8b2`` (``make
+equivalence-LEVEL``, ``equivalence-eco-LEVEL``, ``equivalence-grade-LEVEL``
+and ``equivalence-compact-LEVEL``, 12 proofs, each EQUIVALENT with exit 0).
+On the new tops the worst path at SS starts at ``u_partition_3/scan_out[0]``
+and ends at the port ``scan_out[0]``. The grade's top round found nothing to
+mend on it (three repeaters of BUFx6f to BUFx12f on the way from P3 to the
+south pins), so the grade keeps +11.7 ps in the flow where release 1.1 had
++23.0 ps at sign-off.
+
+Records
+^^^^^^^
+
+The first release run of the 1.2 GHz top on its new layout (RL10) failed the
+record check on two figures, because ``runs/signoff.csv`` still held the old
+top's:
+
+.. code-block:: text
+
+   FAIL  record       16 of 18 items passed, 0 s
+         cell_area_um2: 1968.4, recorded as 2042.8 (within 40.9)
+         excepted_endpoints: 6540, recorded as 6538 (within 0.02)
+   SIGNOFF FAIL karpathos_fec-eco (not signed off): 30 passed; failed: record
+
+Every other check of RL10 passed: setup +25.4 ps at SS, hold +42.5 / +15.4 ps
+at SS / FF, static drop 1.62%, 647.5 mW, DRC clean on 489 of 2,444 windows.
+The figures of all four tops were then renewed by one run each (REC1 to REC4)
+in a clone of ``852c143`` whose build folder was the working copy's:
+
+.. code-block:: text
+
+   signoff run signoff/karpathos_fec.toml [-D revision=REV] -j 3 --record \
+     --only size,placement,routing,slack,constrained,exceptions \
+     --out build/signoff/karpathos_fec-REV.rec
+
+Power was left as recorded, because the top's power check counts each
+partition with its own run's power, and only the 1.2 GHz partition had a run
+on this machine; the top's own logic moves it by well under 2%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base (REC2)
+     - 1.2 GHz (REC1)
+     - grade (REC3)
+     - compact (REC4)
+   * - setup at SS (ps)
+     - +43.5
+     - +25.4
+     - +8.7
+     - +59.6
+   * - hold, least (ps)
+     - +15.4
+     - +15.4
+     - +15.4
+     - +12.1
+   * - cell area (um2)
+     - 1,968.2
+     - 1,968.4
+     - 1,968.4
+     - 1,971.2
+   * - wire length (um)
+     - 150,343
+     - 150,352
+     - 150,351
+     - 144,949
+   * - timed / excepted endpoints
+     - 17,176 / 6,540
+     - 17,176 / 6,540
+     - 17,176 / 6,540
+     - 17,176 / 6,540
+
+RL9: partition, ECO revision
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make -j3 signoff REVISIONS="eco base" SIGNOFF_FLAGS=--release
+SIGNOFF_JOBS=12`` in the working copy with an empty build folder, at
+``2b0d8b2``, built both levels and started the partition's run, 34 minutes:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 365 s
+   PASS  drc          3 of 3 items passed, 1589 s
+         note: the deck ran on 72 of the die's 360 windows; --seed draws others
+   PASS  ir           2 of 2 items passed, 2039 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS fec_partition-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every figure equals RL1's, since the layout is the same: setup +36.7 ps at
+SS, hold +28.9 / +19.2 / +11.3 ps at SS / TT / FF, static drop 1.002%,
+107.5 mW. The bench ran on the mended RTL (coverage 99.66% and 98.73%,
+mutants 30 of 30 and 18 of 20).
+
+RL11: top, ECO revision
+^^^^^^^^^^^^^^^^^^^^^^^
+
+``signoff run signoff/karpathos_fec.toml -D revision=eco -j 12 --release``
+on RL9, after the records of ``4701cea``, 33 minutes:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 117 s
+   PASS  power        4 of 4 items passed, 516 s
+         note: each fec_partition counts with the 107.5 mW of its own run
+   PASS  ir           2 of 2 items passed, 721 s
+   PASS  drc          3 of 3 items passed, 1973 s
+         note: the deck ran on 489 of the die's 2444 windows; --seed draws others
+         note: 273022 markers lie in 14 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS karpathos_fec-eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Setup at SS is +25.4 ps (func), on the path from ``scan_in[3]`` into the scan
+input of a spine port register, and +4,185.9 ps in shift; the output from P3
+to ``scan_out[0]`` keeps +61.5 ps against its budget. Hold is +42.5 / +28.3 /
++15.4 ps at SS / TT / FF. The static drop is 1.611% (VDD) and 1.622% (VSS)
+against 1.9%, at ``u_partition_0``; power 647.5 mW. The frozen check found
+no change of ports, pins, outline, clock tree or logic against the new base
+top, and the round resized 7 cells and moved 4. Coverage 99.74% and 99.07%,
+mutants 28 of 30 and 18 of 20.
+
+The own checks of the ECO revision then passed in 2 min 15 s (``make
+own-checks REVISION=eco``): flat setup +28.5 ps at SS (func), worst from a
+P3 register to ``scan_out[0]``, and hold +28.3 / +12.5 ps at SS / FF; scan
+shift of every chain at both levels (the top's nine chains, 18,650 shift
+cycles, chain 8 now 1,098 flops); the four-state reset; SLVT 8.9% (8,965 of
+101,263) and 7.0% (867 of 12,379); the port registers within 4.9 ps of the
+mean arrival (window 41.7 ps); the ECO count 233 instances (0.23%) in
+the partition and 7 (0.06%) at the top.
+
+RL12: partition, base revision
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make -j2 signoff REVISIONS=base SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12``
+in the same working copy, after RL11 and the ECO revision's own checks; it
+started ``signoff run signoff/fec_partition.toml -j 12 --release``, 28 minutes:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 407 s
+   PASS  drc          3 of 3 items passed, 1274 s
+   PASS  ir           2 of 2 items passed, 1615 s
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS fec_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure equals RL3's: setup +51.6 ps at SS, hold +28.9 / +19.2 /
++11.3 ps at SS / TT / FF, static drop 0.961% (VDD) and 0.906% (VSS),
+103.9 mW, coverage 99.66% and 98.73%, mutants 30 of 30 and 18 of 20.
+
+RL13: top, base revision
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+``signoff run signoff/karpathos_fec.toml -j 12 --release`` on RL12, started
+by the same ``make signoff``, 36 minutes:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 455 s
+         note: each fec_partition counts with the 103.9 mW of its own run
+   PASS  ir           2 of 2 items passed, 646 s
+   PASS  drc          3 of 3 items passed, 2114 s
+         note: the deck ran on 489 of the die's 2444 windows; --seed draws others
+         note: 272347 markers lie in 14 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS karpathos_fec: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+With RL12 and RL13 the base revision is signed off at both levels on the
+mended RTL, and with RL9 and RL11 the 1.2 GHz revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - RL13, base top
+     - RL11, 1.2 GHz top
+     - release 1.0 (RL4, RL2)
+   * - setup WNS at SS, func / shift (ps)
+     - +43.5 / +4,185.8
+     - +25.4 / +4,185.9
+     - +45.3, +37.8 (func)
+   * - worst setup path (func, SS)
+     - ``scan_in[3]`` to a spine port register's scan input
+     - the same
+     - ``dec_out_ready`` into the collector
+   * - hold at SS / TT / FF, both modes (ps)
+     - +42.5 / +28.3 / +15.4
+     - +42.5 / +28.3 / +15.4
+     - +16.9 at FF
+   * - static drop, VDD / VSS (limit 1.9%)
+     - 1.556% / 1.566%
+     - 1.611% / 1.622%
+     - 1.57%, 1.62%
+   * - power on the workload
+     - 625.4 mW
+     - 647.5 mW
+     - 625.4, 647.5 mW
+   * - clock tree of ``clk_core`` at SS: latency, skew
+     - 476.2 ps, 24.1 ps
+     - 476.2 ps, 24.1 ps
+     - 517.6 ps, 24.1 ps (ST2)
+   * - coverage, mutants
+     - 99.74%, 99.07%; 28 of 30, 18 of 20
+     - the same
+     - the same
+   * - DRC
+     - 0 judged markers, 489 of 2,444 windows
+     - 0 judged markers, 489 of 2,444 windows
+     - the same
+
+The own checks of the base then passed in about four minutes: flat setup
++44.3 ps at SS (func), hold +28.3 / +12.5 ps at SS / FF; scan shift of every
+chain at both levels (18,650 shift cycles, chain 8 of 1,098 flops); the
+four-state reset; SLVT 8.8% (8,866 of 101,263) and 7.0% (868 of 12,379);
+port registers within 4.8 ps of the mean arrival (window 43.5 ps). The
+chain's floorplan check passed at both levels. The whole ``make signoff
+REVISIONS=base`` took 64 minutes (from 23:20 UTC on 2026-12-23 to 00:24).

@@ -56,6 +56,11 @@ The Vt mix of the partition is 63,250 RVT, 11,152 LVT and 13,070 SLVT
 cells, and that of the top 6,268, 80 and 8 (``scripts/vt_share.py``). Both
 levels stay well under the SLVT cap of 35%.
 
+With the ring hub of ``2b0d8b2`` the top synthesizes to 6,333 standard
+cells, 3,147 registers and 1,193.8 um2, and the whole block to 531,165
+cells; the partition's netlist is unchanged (``runs/release.rst``, Release
+1.3).
+
 By unit
 -------
 
