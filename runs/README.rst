@@ -751,3 +751,43 @@ dash means the run did not reach or measure that figure.
      - 0
      - 1,968 (cells), 236,295.8 (die)
      - ``release.rst``
+   * - RL12
+     - partition base (R6), ``--release`` whole run by ``make signoff``, RTL of ``2b0d8b2``
+     - SIGNOFF PASS (29 checks), release bars
+     - +51.6
+     - 0
+     - +28.9 / +11.3, both modes
+     - -
+     - 0
+     - 16,195 (cells), 33,760.3 (die)
+     - ``release.rst``
+   * - RL13
+     - top base (T12), ``--release`` whole run on RL12, same chain
+     - SIGNOFF PASS (30 checks), release bars
+     - +43.5
+     - 0
+     - +42.5 / +15.4, both modes
+     - -
+     - 0
+     - 1,968 (cells), 236,295.8 (die)
+     - ``release.rst``
+   * - RL14
+     - partition grade (GP1), ``--release`` whole run by ``make signoff``, RTL of ``2b0d8b2``
+     - SIGNOFF PASS (30 checks), release bars
+     - +30.9
+     - 0
+     - +24.4 / +10.9, both modes
+     - -
+     - 0
+     - 33,760.3 (die)
+     - ``release.rst``
+   * - RL15
+     - top grade (GT2), ``--release`` whole run on RL14, same chain
+     - SIGNOFF PASS (31 checks), release bars
+     - +8.7
+     - 0
+     - +42.5 / +15.4, both modes
+     - -
+     - 0
+     - 1,968 (cells), 236,295.8 (die)
+     - ``release.rst``

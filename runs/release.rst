@@ -924,3 +924,70 @@ four-state reset; SLVT 8.8% (8,866 of 101,263) and 7.0% (868 of 12,379);
 port registers within 4.8 ps of the mean arrival (window 43.5 ps). The
 chain's floorplan check passed at both levels. The whole ``make signoff
 REVISIONS=base`` took 64 minutes (from 23:20 UTC on 2026-12-23 to 00:24).
+
+RL14: partition, grade
+^^^^^^^^^^^^^^^^^^^^^^
+
+``make -j2 signoff REVISIONS=grade SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12``
+in the same working copy after the base's chain; it started ``signoff run
+signoff/fec_partition.toml -D revision=grade -j 12 --release``, 33 minutes:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 375 s
+   PASS  drc          3 of 3 items passed, 1601 s
+   PASS  ir           2 of 2 items passed, 1927 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS fec_partition-grade: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every figure equals RL5's: setup +30.9 ps at SS, hold +24.4 / +17.7 /
++10.9 ps at SS / TT / FF, static drop 1.044% (VDD) and 0.985% (VSS),
+111.3 mW, coverage 99.66% and 98.73%, mutants 30 of 30 and 18 of 20.
+
+RL15: top, grade
+^^^^^^^^^^^^^^^^
+
+``signoff run signoff/karpathos_fec.toml -D revision=grade -j 12 --release``
+on RL14, started by the same ``make signoff``, 40 minutes:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 154 s
+   PASS  power        4 of 4 items passed, 688 s
+         note: each fec_partition counts with the 111.3 mW of its own run
+   PASS  ir           2 of 2 items passed, 949 s
+   PASS  drc          3 of 3 items passed, 2296 s
+         note: the deck ran on 489 of the die's 2444 windows; --seed draws others
+         note: 275995 markers lie in 14 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS karpathos_fec-grade: 31 passed; not applicable: antenna, rebuilt, faults
+
+With RL14 and RL15 the grade is signed off at both levels on the mended RTL.
+Setup at SS is +8.7 ps (func), on the path from ``scan_in[3]`` into the scan
+input of a spine port register, and +4,174.8 ps in shift; the output from P3
+to ``scan_out[0]`` keeps +43.6 ps. Hold is +42.5 / +28.3 / +15.4 ps at SS /
+TT / FF. The static drop is 1.668% (VDD) and 1.678% (VSS) against 1.9%;
+power 670.2 mW. Coverage 99.74% and 99.07%, mutants 28 of 30 and 18 of 20,
+DRC clean on 489 of 2,444 windows.
+
+The own checks of the grade then passed: flat setup +13.8 ps at SS (func),
+from a P3 register to ``scan_out[0]``, and hold +26.2 / +12.4 ps at SS / FF;
+scan shift of every chain at both levels; the four-state reset; SLVT 10.1%
+(10,215 of 101,263) and 7.0% (867 of 12,379); port registers within 4.5 ps
+of the mean arrival (window 40.0 ps); the ECO count 2,163 instances (2.14%)
+in the partition and 7 (0.06%) at the top, counted from the base. The whole
+``make signoff REVISIONS=grade`` took 72 minutes (00:25 to 01:37 UTC on
+2026-12-24).
+
+Not run in release 1.3
+^^^^^^^^^^^^^^^^^^^^^^
+
+The compact derivative's whole runs. Its partition layout is RL7's bit for
+bit, and its new top (CT2) has only the partial run REC4 (setup +59.6 ps,
+hold +12.1 ps) and its own checks, which passed: flat setup +28.9 ps at SS
+(func), hold +27.5 / +12.9 ps at SS / FF, scan shift of every chain, the
+four-state reset, SLVT 13.9% and 8.6% (1,062 of 12,348), port registers
+within 7.6 ps of the mean arrival. No extra DRC draw (``--seed``) was made on
+any new top.
