@@ -15,6 +15,8 @@ CI_PINS = SYNTH_THREADS=$(CI_SYNTH_THREADS) PNR_THREADS=$(CI_PNR_THREADS) \
 # The unit benches build the core with four compile jobs. The ECO revision and the grade are built
 # from the routed base and their layouts compared with the released ones. The compact derivative is
 # built through detailed routing at both levels from the synthesized netlists.
+# The layout comparison waits for the derivative's steps too, because it reads both derivative
+# builds and would otherwise run their stages in the same folders at the same time.
 CI_PLAN = \
   signoff-ci-fec_partition/$(CI_SIGNOFF_JOBS) \
   signoff-ci-karpathos_fec/$(CI_SIGNOFF_JOBS) \
@@ -30,7 +32,7 @@ CI_PLAN = \
   equivalence-karpathos_fec/$(CI_EQCHECK_THREADS)/top-route \
   eco/$(CI_PNR_THREADS)/top-route \
   grade/$(CI_PNR_THREADS)/eco \
-  layout-hashes/1/grade \
+  layout-hashes/1/grade+compact-karpathos_fec \
   equivalence-grade-fec_partition/$(CI_EQCHECK_THREADS)/grade \
   equivalence-grade-karpathos_fec/$(CI_EQCHECK_THREADS)/grade \
   compact-fec_partition/$(CI_PNR_THREADS)/synth \
