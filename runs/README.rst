@@ -791,3 +791,23 @@ dash means the run did not reach or measure that figure.
      - 0
      - 1,968 (cells), 236,295.8 (die)
      - ``release.rst``
+   * - RL16
+     - partition compact (CP1), ``--release`` whole run by ``make signoff``, RTL of ``2b0d8b2``
+     - SIGNOFF PASS (29 checks), release bars
+     - +39.2
+     - 0
+     - +28.1 / +12.9, both modes
+     - -
+     - 0
+     - 16,183 (cells), 28,926.7 (die)
+     - ``release.rst``
+   * - RL17
+     - top compact (CT2), ``--release`` whole run on RL16, same chain
+     - SIGNOFF PASS (30 checks), release bars
+     - +59.6
+     - 0
+     - +30.8 / +12.1, both modes
+     - -
+     - 0
+     - 1,971 (cells), 204,052.2 (die)
+     - ``release.rst``

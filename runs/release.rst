@@ -981,13 +981,104 @@ in the partition and 7 (0.06%) at the top, counted from the base. The whole
 ``make signoff REVISIONS=grade`` took 72 minutes (00:25 to 01:37 UTC on
 2026-12-24).
 
+RL16: partition, compact derivative
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make -j2 signoff REVISIONS=compact SIGNOFF_FLAGS=--release
+SIGNOFF_JOBS=12`` in the same working copy at ``904d243``, whose layouts
+are those of ``runs/layouts.sha256``; the build was current, so the chain
+started ``signoff run signoff/fec_partition.toml -D revision=compact -j 12
+--release`` at once, 26 minutes:
+
+.. code-block:: text
+
+   PASS  gatesim      20 of 20 items passed, 1156 s
+   PASS  drc          3 of 3 items passed, 1181 s
+         note: the deck ran on 62 of the die's 308 windows; --seed draws others
+   PASS  ir           2 of 2 items passed, 1476 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS fec_partition-compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure equals RL7's, since the layout is the same: setup +39.2 ps at
+SS, hold +28.1 / +19.7 / +12.9 ps at SS / TT / FF, static drop 1.093% (VDD)
+and 0.798% (VSS) against 1.1%, 107.5 mW. The bench ran on the mended RTL
+(coverage 99.66% and 98.73%, mutants 30 of 30 and 18 of 20).
+
+RL17: top, compact derivative
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``signoff run signoff/karpathos_fec.toml -D revision=compact -j 12
+--release`` on RL16, started by the same ``make signoff``, 34 minutes:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 613 s
+         note: each fec_partition counts with the 107.5 mW of its own run
+   PASS  ir           2 of 2 items passed, 858 s
+   PASS  drc          3 of 3 items passed, 2028 s
+         note: the deck ran on 423 of the die's 2112 windows; --seed draws others
+         note: 288204 markers lie in 14 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS karpathos_fec-compact: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+With RL16 and RL17 the compact derivative is signed off at both levels on
+the mended RTL, and every revision of release 1.3 is signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - RL17, compact top (CT2)
+     - release 1.2 (RL8, CT1)
+   * - setup WNS at SS, func / shift (ps)
+     - +59.6 / +4,080.1
+     - +22.0 / +4,341.3
+   * - worst setup path (func, SS)
+     - ``dec_out_ready`` into the collector
+     - ``scan_in[2]`` into the core reset synchronizer's scan input
+   * - hold at SS / TT / FF, both modes (ps)
+     - +30.8 / +19.2 / +12.1, least on ``ring_in_data[2]`` into the hub
+     - +41.0 / - / +14.4
+   * - static drop, VDD / VSS (limit 1.9%)
+     - 1.442% / 1.061%
+     - 1.442% / 1.061%
+   * - power on the workload
+     - 647.0 mW
+     - 647.0 mW
+   * - clock tree of ``clk_core`` at SS: latency, skew
+     - 467.6 ps, 18.2 ps
+     - not listed
+   * - port registers against the mean arrival, SS
+     - 9.0 ps (window 41.7 ps)
+     - not listed
+   * - coverage, mutants
+     - 99.74%, 99.07%; 28 of 30, 18 of 20
+     - 99.74%, 99.07%; 28 of 30, 18 of 20
+   * - DRC
+     - 0 judged markers, 423 of 2,112 windows
+     - 0 judged markers, 423 of 2,112 windows
+
+The top's coverage counts 1,156 of 1,159 lines and 427 of 431 branches, as
+in RL13 and RL15: the mended hub has five more lines and two more branches
+than the hub of release 1.2 (C4 in ``coverage_mutants.rst``). The drop and power
+are those of RL8 to the digits shown, because the top's own logic draws
+about 2 mW of the 647.0 mW.
+
+The own checks of the derivative then passed in under two minutes (``make
+own-checks REVISION=compact``): flat setup +28.9 ps at SS (func), from a P3
+register to ``scan_out[0]``, and hold +27.5 / +12.9 ps at SS / FF; scan
+shift of every chain at both levels (the partition's chains of 3,028 and
+3,029 flops, the top's of up to 18,522); the four-state reset; SLVT 13.9%
+(14,173 of 101,599) and 8.6% (1,062 of 12,348); port registers within 7.6 ps
+of the mean arrival (window 41.7 ps). The chain's floorplan check passed at
+both levels on the placed and routed layouts. The whole ``make signoff
+REVISIONS=compact`` took 61 minutes (03:03 to 04:05 UTC on 2026-12-24).
+
 Not run in release 1.3
 ^^^^^^^^^^^^^^^^^^^^^^
 
-The compact derivative's whole runs. Its partition layout is RL7's bit for
-bit, and its new top (CT2) has only the partial run REC4 (setup +59.6 ps,
-hold +12.1 ps) and its own checks, which passed: flat setup +28.9 ps at SS
-(func), hold +27.5 / +12.9 ps at SS / FF, scan shift of every chain, the
-four-state reset, SLVT 13.9% and 8.6% (1,062 of 12,348), port registers
-within 7.6 ps of the mean arrival. No extra DRC draw (``--seed``) was made on
-any new top.
+No extra DRC draw (``--seed``) was made on a new top in the release runs;
+each top was judged on sign-off's own draw of windows.
