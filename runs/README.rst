@@ -811,3 +811,43 @@ dash means the run did not reach or measure that figure.
      - 0
      - 1,971 (cells), 204,052.2 (die)
      - ``release.rst``
+   * - D6
+     - top 1.2 GHz (ET2), ``--only drc --seed 3``
+     - DRC passes on 489 of 2,444 windows (144 shared with RL11's)
+     - -
+     - -
+     - -
+     - -
+     - 0 judged markers
+     - -
+     - ``release.rst``
+   * - D7
+     - compact top (CT2), ``--only drc --seed 3``
+     - DRC passes on 423 of 2,112 windows (133 shared with RL17's)
+     - -
+     - -
+     - -
+     - -
+     - 0 judged markers
+     - -
+     - ``release.rst``
+   * - D8
+     - partition grade (GP1), ``--only drc --seed 3``
+     - DRC passes on 72 of 360 windows (16 shared with RL14's)
+     - -
+     - -
+     - -
+     - -
+     - 0 judged markers
+     - -
+     - ``release.rst``
+   * - D9
+     - compact partition (CP1), ``--only drc --seed 3``
+     - DRC passes on 62 of 308 windows (8 shared with RL16's)
+     - -
+     - -
+     - -
+     - -
+     - 0 judged markers
+     - -
+     - ``release.rst``

@@ -1077,8 +1077,83 @@ of the mean arrival (window 41.7 ps). The chain's floorplan check passed at
 both levels on the placed and routed layouts. The whole ``make signoff
 REVISIONS=compact`` took 61 minutes (03:03 to 04:05 UTC on 2026-12-24).
 
-Not run in release 1.3
-^^^^^^^^^^^^^^^^^^^^^^
+DRC draws of release 1.3
+^^^^^^^^^^^^^^^^^^^^^^^^
 
-No extra DRC draw (``--seed``) was made on a new top in the release runs;
-each top was judged on sign-off's own draw of windows.
+Each release run judges a layout on sign-off's own draw of windows. Another
+draw, ``--seed 3``, was run on its own on the new 1.2 GHz top (D6), the new
+compact top (D7), and on the grade's and the compact derivative's
+partitions (D8, D9), each with its own ``--out``, in the working copy of
+RL16 and RL17 (D6 beside those runs, the others after them):
+
+.. code-block:: text
+
+   D6  signoff run signoff/karpathos_fec.toml -D revision=eco --only drc --seed 3 -j 3 \
+         --out build/signoff/karpathos_fec-eco.drc_seed3                       (113 min)
+       PASS  drc          3 of 3 items passed, 6780 s
+             note: the deck ran on 489 of the die's 2444 windows; --seed draws others
+             note: 267631 markers lie in 14 rules that stock blocks break too, and are not judged
+   D7  signoff run signoff/karpathos_fec.toml -D revision=compact --only drc --seed 3 -j 7 \
+         --out build/signoff/karpathos_fec-compact.drc_seed3                   (57 min)
+       PASS  drc          3 of 3 items passed, 3445 s
+             note: the deck ran on 423 of the die's 2112 windows; --seed draws others
+             note: 290804 markers lie in 14 rules that stock blocks break too, and are not judged
+   D8  signoff run signoff/fec_partition.toml -D revision=grade --only drc --seed 3 -j 3 \
+         --out build/signoff/fec_partition-grade.drc_seed3                     (24 min)
+       PASS  drc          3 of 3 items passed, 1410 s
+             note: the deck ran on 72 of the die's 360 windows; --seed draws others
+   D9  signoff run signoff/fec_partition.toml -D revision=compact --only drc --seed 3 -j 3 \
+         --out build/signoff/fec_partition-compact.drc_seed3                   (23 min)
+       PASS  drc          3 of 3 items passed, 1386 s
+             note: the deck ran on 62 of the die's 308 windows; --seed draws others
+
+None found a judged marker. The ``--seed 2`` draws of earlier releases were
+not kept, so a ``--seed 2`` run of each layout was stopped once it had cut
+its windows, before the deck ran, to learn where they lie. The grade
+partition's cut shares 21 windows with its default draw and the compact
+partition's 12, as D3 and D4 did, so a seed draws the same windows each
+time. ``scripts/drc_windows.py``, which now takes any number of runs,
+compared the three draws of each layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - windows
+     - default draw
+     - judged with ``--seed 3`` on this layout
+     - with ``--seed 2`` too
+     - never judged
+   * - top, 1.2 GHz (ET2)
+     - 2,444
+     - 489 (RL11)
+     - 834 (D6)
+     - 1,118 (D1, on ET1)
+     - 1,326
+   * - top, compact (CT2)
+     - 2,112
+     - 423 (RL17)
+     - 713 (D7)
+     - 955 (D5, on CT1)
+     - 1,157
+   * - partition, grade
+     - 360
+     - 72 (RL14)
+     - 128 (D8)
+     - 165 (D3)
+     - 195
+   * - partition, compact
+     - 308
+     - 62 (RL16)
+     - 116 (D9)
+     - 151 (D4)
+     - 157
+
+The ``--seed 2`` draws of the tops ran on the layouts before the ring hub
+change (ET1, CT1), so on the new tops their windows are judged by place, not
+on the new layout. The base top (T12) has only its default draw (RL13), and
+the grade's top only RL15's. The 1.2 GHz top differs from the base top in 7
+resized and 4 moved cells and the wires of 83 of its 13,048 nets, and the
+grade's top from the 1.2 GHz top in the wires of 77 nets (its round made no
+cell edit), so D6's windows hold nearly the same geometry on all three. The
+grade's partition is the layout of release 1.1, on which D3 ran too.

@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
-"""Compare the DRC windows of two sign-off runs of the same die.
+"""Compare the DRC windows of two or more sign-off runs of the same die.
 
 Sign-off's DRC runs its deck on a draw of windows, each written as drc/windowN.gds in the run's
 folder. A window's place is taken as the median edges of its layers' bounding boxes (shapes are
 clipped near the window, long straps are not), rounded to 1 um. The script prints how many windows
-each draw has and how many places the two draws share. Run it with the klayout module
+each draw has, how many places each pair of draws shares, and how many all draws cover together. Run it with the klayout module
 ($PYTHON_EXE).
 """
 
@@ -40,19 +40,25 @@ def window_places(folder):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("first", help="sign-off output folder of one run")
-    parser.add_argument("second", help="sign-off output folder of the other run")
+    parser.add_argument("folders", nargs="+", help="sign-off output folders, two or more")
     args = parser.parse_args()
+    if len(args.folders) < 2:
+        print("FAIL drc-windows: cannot run: give two or more folders")
+        sys.exit(1)
+    draws = []
     try:
-        count_a, places_a = window_places(args.first)
-        count_b, places_b = window_places(args.second)
+        for folder in args.folders:
+            draws.append((folder, *window_places(folder)))
     except (OSError, ValueError) as error:
         print(f"FAIL drc-windows: cannot run: {error}")
         sys.exit(1)
-    shared = places_a & places_b
-    print(f"{args.first}: {count_a} windows, {len(places_a)} places")
-    print(f"{args.second}: {count_b} windows, {len(places_b)} places")
-    print(f"shared places: {len(shared)}; in both draws together: {len(places_a | places_b)}")
+    for folder, count, places in draws:
+        print(f"{folder}: {count} windows, {len(places)} places")
+    for index, (first, _, places_a) in enumerate(draws):
+        for second, _, places_b in draws[index + 1:]:
+            print(f"shared places: {len(places_a & places_b)} ({first} and {second})")
+    covered = set().union(*(places for _, _, places in draws))
+    print(f"in all draws together: {len(covered)}")
 
 
 if __name__ == "__main__":
