@@ -851,3 +851,23 @@ dash means the run did not reach or measure that figure.
      - 0 judged markers
      - -
      - ``release.rst``
+   * - D10
+     - top base (T12), ``--only drc --seed 3``
+     - DRC passes on 489 of 2,444 windows (144 shared with RL13's)
+     - -
+     - -
+     - -
+     - -
+     - 0 judged markers
+     - -
+     - ``release.rst``
+   * - D11
+     - top grade (GT2), ``--only drc --seed 3``
+     - DRC passes on 489 of 2,444 windows (144 shared with RL15's)
+     - -
+     - -
+     - -
+     - -
+     - 0 judged markers
+     - -
+     - ``release.rst``

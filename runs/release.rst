@@ -1081,10 +1081,10 @@ DRC draws of release 1.3
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
 Each release run judges a layout on sign-off's own draw of windows. Another
-draw, ``--seed 3``, was run on its own on the new 1.2 GHz top (D6), the new
-compact top (D7), and on the grade's and the compact derivative's
-partitions (D8, D9), each with its own ``--out``, in the working copy of
-RL16 and RL17 (D6 beside those runs, the others after them):
+draw, ``--seed 3``, was run on its own on each new top (D6, D7, D10, D11)
+and on the grade's and the compact derivative's partitions (D8, D9), each
+with its own ``--out``, in the working copy of RL16 and RL17 (D6 beside
+those runs, the others after them):
 
 .. code-block:: text
 
@@ -1106,6 +1106,16 @@ RL16 and RL17 (D6 beside those runs, the others after them):
          --out build/signoff/fec_partition-compact.drc_seed3                   (23 min)
        PASS  drc          3 of 3 items passed, 1386 s
              note: the deck ran on 62 of the die's 308 windows; --seed draws others
+   D10 signoff run signoff/karpathos_fec.toml --only drc --seed 3 -j 7 \
+         --out build/signoff/karpathos_fec.drc_seed3                           (55 min)
+       PASS  drc          3 of 3 items passed, 3275 s
+             note: the deck ran on 489 of the die's 2444 windows; --seed draws others
+             note: 266741 markers lie in 14 rules that stock blocks break too, and are not judged
+   D11 signoff run signoff/karpathos_fec.toml -D revision=grade --only drc --seed 3 -j 7 \
+         --out build/signoff/karpathos_fec-grade.drc_seed3                     (55 min)
+       PASS  drc          3 of 3 items passed, 3274 s
+             note: the deck ran on 489 of the die's 2444 windows; --seed draws others
+             note: 271189 markers lie in 14 rules that stock blocks break too, and are not judged
 
 None found a judged marker. The ``--seed 2`` draws of earlier releases were
 not kept, so a ``--seed 2`` run of each layout was stopped once it had cut
@@ -1124,11 +1134,23 @@ compared the three draws of each layout:
      - judged with ``--seed 3`` on this layout
      - with ``--seed 2`` too
      - never judged
+   * - top, base (T12)
+     - 2,444
+     - 489 (RL13)
+     - 834 (D10)
+     - 1,121 (D1, on ET1)
+     - 1,323
    * - top, 1.2 GHz (ET2)
      - 2,444
      - 489 (RL11)
      - 834 (D6)
      - 1,118 (D1, on ET1)
+     - 1,326
+   * - top, grade (GT2)
+     - 2,444
+     - 489 (RL15)
+     - 834 (D11)
+     - 1,118 (D2, on GT1)
      - 1,326
    * - top, compact (CT2)
      - 2,112
@@ -1150,10 +1172,11 @@ compared the three draws of each layout:
      - 157
 
 The ``--seed 2`` draws of the tops ran on the layouts before the ring hub
-change (ET1, CT1), so on the new tops their windows are judged by place, not
-on the new layout. The base top (T12) has only its default draw (RL13), and
-the grade's top only RL15's. The 1.2 GHz top differs from the base top in 7
-resized and 4 moved cells and the wires of 83 of its 13,048 nets, and the
-grade's top from the 1.2 GHz top in the wires of 77 nets (its round made no
-cell edit), so D6's windows hold nearly the same geometry on all three. The
-grade's partition is the layout of release 1.1, on which D3 ran too.
+change (ET1, GT1, CT1), so on the new tops their windows count by place, not
+as judged on the new layout. The three tops on the base layout were cut by
+the ``--seed 2`` run of the 1.2 GHz top alone; a window's place can move by a
+micron with the shapes inside it, so the three counts differ slightly. The
+1.2 GHz top differs from the base top in 7 resized and 4 moved cells and the
+wires of 83 of its 13,048 nets, and the grade's top from the 1.2 GHz top in
+the wires of 77 nets (its round made no cell edit). The grade's partition is
+the layout of release 1.1, on which D3 ran too.
